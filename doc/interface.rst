@@ -96,7 +96,8 @@ Bits         Field
 A low half (bit 121 = 0) is held in a register. A high half writes the SRAM
 word at its own address with ``{16'b0, its payload, held low payload}``, so a
 word is written when its high half arrives, with whatever low half arrived
-last. The SRAM is not cleared by reset.
+last. A core reset clears the held low half to 0. The SRAM is not cleared by
+reset.
 
 ===========  ===============================================================
 Word bits    Content
@@ -145,16 +146,16 @@ addresses. ``axil_wstrb`` selects the bytes written. Unmapped addresses read 0
 and answer SLVERR (``2'b10``) to both reads and writes. A write to a read-only
 register is ignored and answers OKAY.
 
-=======  ============  ====  =======  ==================================================
-Address  Name          Type  Reset    Content
-=======  ============  ====  =======  ==================================================
+=======  ============  ====  ==========  ==================================================
+Address  Name          Type  Reset       Content
+=======  ============  ====  ==========  ==================================================
 0x000    ID            RO    0x4D444554  fixed identification
-0x004    CONFIG        RW    0        bits 3:0: LLR shift (0 to 15); bits 31:4 read 0
-0x008    SCRATCH       RW    0        32 bits, no effect
-0x010    LLR_WORDS     RO    0        LLR words written to the LLR buffer since core reset
-0x014    EMPTY_SLOTS   RO    0        empty slots started since core reset
-0x018    STALL_CYCLES  RO    0        ``clk_core`` cycles with the stall set since core reset
-=======  ============  ====  =======  ==================================================
+0x004    CONFIG        RW    0           bits 3:0: LLR shift (0 to 15); bits 31:4 read 0
+0x008    SCRATCH       RW    0           32 bits, no effect
+0x010    LLR_WORDS     RO    0           LLR words written to the LLR buffer since core reset
+0x014    EMPTY_SLOTS   RO    0           empty slots started since core reset
+0x018    STALL_CYCLES  RO    0           ``clk_core`` cycles with the stall set since core reset
+=======  ============  ====  ==========  ==================================================
 
 The counters wrap at 2^32 and read 0 while the core is in reset. The register
 file takes one write (address and data, in either order or together) and one

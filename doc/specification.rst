@@ -61,8 +61,11 @@ For each stream k::
     acc_k.im = sum_r (w_kr.re * y_r.im + w_kr.im * y_r.re)
     x_k = sat_14(acc_k >> 10)
 
-``x_k`` is the estimate in units of 1/16 of a PAM unit. The products are 24
-bits and the sums 26 bits, so nothing overflows before the shift.
+``x_k`` is the estimate in units of 1/16 of a PAM unit, so the stored matrix is
+``W = 2^14 H^-1`` with H in received units per PAM unit. A channel weaker
+than about 8 received units per PAM unit cannot be inverted within 12 bits.
+The products are 24 bits and the sums 26 bits, so nothing overflows before the
+shift.
 
 Slicing (front end)
 ~~~~~~~~~~~~~~~~~~~
@@ -145,8 +148,9 @@ Minimum trees and LLR formation (top)
     r   = sign(d) * ((|d| + 2^(shift-1)) >> shift)    when shift > 0
     llr = clamp(r, -15, 15)                           5 bits signed
 
-A positive LLR favours bit value 0. The LLR of a label bit at or above m in its
-half is 0. ``shift`` is the LLR shift that the frame's first pair sampled
+``M`` is ``M1`` for LLRs 0 to 11 (stream 1) and ``M2`` for LLRs 12 to 23
+(stream 2). A positive LLR favours bit value 0. The LLR of a label bit at or
+above m in its half is 0. ``shift`` is the LLR shift that the frame's first pair sampled
 (0 to 15).
 
 Stage boundaries of the model
@@ -276,7 +280,8 @@ is not in use (``next``), in this order, advancing only when the span does:
    the broadcast word.
 4. Mark set ``next`` loaded.
 
-A pair whose sequence number equals the head's is the block change. Its slot
+After a core reset both sets are unloaded and set 0 is current. A pair whose
+sequence number equals the head's is the block change. Its slot
 starts only when set ``next`` is loaded; otherwise the sequencer starts empty
 slots. At that slot the front end swaps (``current`` becomes ``next``) and the
 FIFO entry is popped, so the following load can begin. Step 2 and step 3
