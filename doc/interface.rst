@@ -110,8 +110,9 @@ word 3       not read
 ===========  ===============================================================
 
 ``chan_ready`` is 0 in reset and in the cycles in which a block load reads the
-channel SRAM (at most three cycles per load, plus one before them). A load
-has priority over a beat.
+channel SRAM: at most three span cycles per load, plus one before them, and
+longer while the stall is set, because the load advances only with the span.
+A load has priority over a beat.
 
 Outcome of an update to a block in use: the update changes only the SRAM.
 Pairs keep using the copy loaded before, and the new contents are used from
@@ -134,15 +135,17 @@ Bits         Field
 
 Label bits 0 to 5 are the I label and 6 to 11 the Q label, bit 0 the least
 significant. LLRs of label bits at or above m = order code + 2 in their half
-are 0. The buffer holds up to 512 words. A word stays in the buffer while
-``llr_ready`` is 0, and the detector stalls when the buffer is full; no word is
-ever lost.
+are 0. The buffer holds between 256 and 514 words, depending on how full the
+drain bank is when the fill bank fills. A word stays in the buffer while
+``llr_ready`` is 0, and the detector stalls when the fill bank has at most one
+free word; no word is ever lost.
 
 Registers
 ---------
 
 AXI4-Lite on ``clk_cfg``, 12-bit byte addresses, 32-bit registers at word
-addresses. ``axil_wstrb`` selects the bytes written. Unmapped addresses read 0
+addresses. Address bits 1:0 are ignored. ``axil_wstrb`` selects the bytes
+written. Unmapped addresses read 0
 and answer SLVERR (``2'b10``) to both reads and writes. A write to a read-only
 register is ignored and answers OKAY.
 

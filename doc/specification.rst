@@ -218,8 +218,9 @@ stall.
 The stall register ``stall`` holds every register of the span in the same
 cycle through clock-gate enables. Its next value is set by:
 
-* almost-full: the LLR buffer has at most one free word after this cycle's
-  write and drain, so the write of the next cycle could be lost;
+* almost-full: the LLR buffer's fill bank holds 255 or more words after this
+  cycle's write and no swap is due, so the write of the next cycle could be
+  lost;
 * underrun: the next cycle starts a slot (the slot counter is at SLOT - 1 and
   the span advances, or the span is held at slot cycle 0), no pair is held in
   either symbol bank, and no pair with the last-of-frame flag is in flight.
@@ -248,10 +249,10 @@ Frames and per-frame settings
 A frame's first pair is the first pair read after reset or after a pair with
 the last-of-frame flag. When it is read, the LLR shift (register ``CONFIG``) is
 copied into a ``clk_core`` register. The shift, the order code, the last flag,
-the pair's sequence number, the set select and the stream-1 PAM indices travel
-with the pair in a pair-information queue (at most six entries) from the
-symbol read to the LLR formation, so two frames in flight never share a
-setting.
+the pair's sequence number and the stream-1 PAM indices travel with the pair
+in a pair-information queue (at most six entries) from the broadcast register
+to the LLR formation, and the set select travels in the front end's pipeline
+and the broadcast word, so two frames in flight never share a setting.
 
 Channel blocks, sets and loads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
