@@ -227,8 +227,10 @@ cycle through clock-gate enables. Its next value is set by:
 
 Because the whole span is held, no pair in flight needs space in the LLR
 buffer, and the almost-full threshold is one word. ``stall`` is 0 in reset,
-and the synchronized reset forces every clock-gate enable to 1, so synchronous
-resets always see clock edges.
+and the synchronized reset forces the enable of every clock gate whose
+registers have a reset to 1, so synchronous resets always see clock edges.
+The gates of the weight-table entries open only for a table write, since the
+tables hold no reset.
 
 Slots and empty slots
 ~~~~~~~~~~~~~~~~~~~~~
@@ -356,7 +358,8 @@ table write antenna 2   BASE + 64 LANES + 29:18                     12
 
 The width W is ``148 + 64 LANES``: 276 bits with two lanes. The table-write
 field is independent of the slot fields and of ``bc_valid``. A tile applies a
-table write in the cycle after its input register holds it.
+table write in the span cycle after its input register holds it, so a write is
+held by the stall like every other field.
 
 Tile output
 ~~~~~~~~~~~
@@ -364,7 +367,8 @@ Tile output
 In the cycle after the last minimum update the output register holds the 24
 minima, and the tile drives ``mo_valid`` (the slot's ``bc_valid``) with group 0
 on ``mo_data`` and then groups 1 to 5 in the following span cycles. The top
-captures every tile's groups in the cycle after. With ``LANES = 2`` the next
+captures every tile's groups in the cycle after. ``mo_data`` is undefined while
+``mo_valid`` is 0, and an empty slot leaves ``mo_valid`` at 0. With ``LANES = 2`` the next
 slot's output comes two span cycles after group 5.
 
 Clocks, resets and modes
