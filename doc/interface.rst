@@ -5,7 +5,7 @@ This document gives what is seen at the ports and registers of ``mdet_top``,
 fully enough to verify the block from outside. Every stream port uses a
 valid/ready handshake: a transfer happens at a rising edge of its clock where
 both valid and ready are 1. A source holds valid and data until the transfer.
-All outputs are driven from registers, or from an AND of two registers.
+All outputs are driven from registers, or from registers through one AND gate.
 
 Ports
 -----
