@@ -1,0 +1,76 @@
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+TOP_RTL := $(call json_list,design.json)
+TILE_RTL := $(call json_list,designs/mdet_tile.json)
+
+# synthesis at the slow corner
+build/tile/synth/mdet_tile.v: tools/synth.tcl $(TILE_RTL) flow/constraints/mdet_tile_func.sdc
+	rm -rf build/tile/synth
+	mkdir -p build/tile/synth
+	gatesyn tools/synth.tcl tile mdet_tile build/tile/synth flow/constraints/mdet_tile_func.sdc $(TILE_RTL) > build/tile/synth/synth.log 2>&1 || { tail -20 build/tile/synth/synth.log; exit 1; }
+	grep "FLOW-040" build/tile/synth/synth.log
+	cat build/tile/synth/units.txt
+
+build/top/synth/mdet_top.v: tools/synth.tcl $(TOP_RTL) flow/constraints/mdet_top_func.sdc
+	rm -rf build/top/synth
+	mkdir -p build/top/synth
+	gatesyn tools/synth.tcl top mdet_top build/top/synth flow/constraints/mdet_top_func.sdc $(TOP_RTL) > build/top/synth/synth.log 2>&1 || { tail -20 build/top/synth/synth.log; exit 1; }
+	grep "FLOW-040" build/top/synth/synth.log
+	cat build/top/synth/units.txt
+
+synth-tile: build/tile/synth/mdet_tile.v
+synth-top: build/top/synth/mdet_top.v
+
+# equivalence of a level's netlist with its RTL
+# The physical flow names its last netlist here, such as build/tile/route/netlist.v.
+TILE_NETLIST ?= build/tile/synth/mdet_tile.v
+TOP_NETLIST ?= build/top/synth/mdet_top.v
+
+eqcheck-tile: build/tile/synth/mdet_tile.v $(TILE_NETLIST)
+	tclsh tools/eqcheck/job.tcl tile $(TILE_NETLIST) build/tile/synth build/tile/eqcheck $(TILE_RTL) > build/tile/eqcheck.log 2>&1 || { tail -20 build/tile/eqcheck.log; exit 1; }
+	cd "$$(realpath build/tile/eqcheck)" && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
+
+eqcheck-top: build/top/synth/mdet_top.v $(TOP_NETLIST)
+	tclsh tools/eqcheck/job.tcl top $(TOP_NETLIST) build/top/synth build/top/eqcheck $(TOP_RTL) > build/top/eqcheck.log 2>&1 || { tail -20 build/top/eqcheck.log; exit 1; }
+	cd "$$(realpath build/top/eqcheck)" && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
+
+# sign-off checks that need only the sources
+SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,mutants
+
+signoff-rtl-tile:
+	signoff run signoff/mdet_tile.toml --only $(SIGNOFF_SOURCE_CHECKS) -j 4 --out build/ci/signoff-tile
+
+signoff-rtl-top:
+	signoff run signoff/mdet_top.toml --only $(SIGNOFF_SOURCE_CHECKS) -j 4 --out build/ci/signoff-top
+
+# constraints and taps on the synthesized netlists, until the flow gives a placed DEF
+early-synth-tile: build/tile/synth/mdet_tile.v
+	signoff run signoff/mdet_tile.toml --early build/tile/synth/mdet_tile.v -j 4 --out build/ci/early-tile
+
+early-synth-top: build/top/synth/mdet_top.v
+	signoff run signoff/mdet_top.toml --early build/top/synth/mdet_top.v -j 4 --out build/ci/early-top
+
+# continuous integration
+# The physical flow adds its steps (place-tile, place-top, floorplan-check) to CI_FLOW_STEPS, and its early checks on the placed DEF replace CI_EARLY_STEPS.
+CI_FLOW_STEPS ?=
+CI_EARLY_STEPS ?= early-synth-tile early-synth-top
+CI_STEPS = signoff-rtl-tile signoff-rtl-top synth-tile synth-top $(CI_FLOW_STEPS) $(CI_EARLY_STEPS) eqcheck-tile eqcheck-top
+
+ci:
+	@mkdir -p build/ci; \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; tail -25 build/ci/$$step.log | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: synth-tile synth-top eqcheck-tile eqcheck-top signoff-rtl-tile signoff-rtl-top early-synth-tile early-synth-top ci
