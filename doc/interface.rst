@@ -66,8 +66,9 @@ Bits         Field
 55           last pair of its frame
 ===========  ===============================================================
 
-The buffer holds up to 512 pairs (two banks of 256) and up to 8 pending block
-changes. ``sym_ready`` is 0 in reset, while 256 pairs wait in the fill bank and
+Each pair is detected with its own order code and block index, so the order
+may change inside a frame. The buffer holds up to 512 pairs (two banks of 256)
+and up to 8 pending block changes. ``sym_ready`` is 0 in reset, while 256 pairs wait in the fill bank and
 the drain bank is not empty, and while 7 or more block changes are pending.
 Pairs are detected and their LLR words leave in the order of their transfer.
 Bank swaps are not visible at the ports.
@@ -181,7 +182,8 @@ after the port falls until two cycles after it rises (``clk_core`` cycles for
 ``rst_core_n``, ``clk_cfg`` cycles for ``rst_cfg_n``). Ready and valid
 outputs are 0 in that time, so no port accepts a transfer while the logic
 behind it is in reset. A transfer in the two cycles before the logic enters
-reset may be accepted and is then discarded.
+reset may be accepted and is then discarded. A channel beat taken in those
+cycles may or may not have written the channel SRAM.
 
 =================  ==============  =============================================
 Reset              Minimum length  Effect
