@@ -70,6 +70,7 @@ Each pair is detected with its own order code and block index, so the order
 may change inside a frame. The buffer holds up to 512 pairs (two banks of 256)
 and up to 8 pending block changes. ``sym_ready`` is 0 in reset, while 256 pairs wait in the fill bank and
 the drain bank is not empty, and while 7 or more block changes are pending.
+A pair can be read by the detector from the second cycle after its transfer.
 Pairs are detected and their LLR words leave in the order of their transfer.
 Bank swaps are not visible at the ports.
 

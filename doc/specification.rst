@@ -156,6 +156,12 @@ above m in its half is 0. ``shift`` is the LLR shift that the frame's first pair
 Stage boundaries of the model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The front end keeps the zero-forcing sums in carry-save form and takes the
+slice index ``t`` straight from the final sum, which gives the same ``k0`` and
+``c`` as saturating ``x`` first, because saturation moves only values whose
+index lies beyond every grid clamp. ``x_k`` therefore exists in the model but
+in no register.
+
 The model returns, for every pair, ``x_k``, the grid (``k0`` and ``c`` of each
 dimension), ``q_r`` of every stream-2 candidate, ``p_r`` of every tile,
 ``metric(i, j)`` for all 256 pairs, the 24 minima of every tile, ``M1`` and
@@ -175,7 +181,7 @@ Stage                                                  Level  Cycle     LANES = 
 =====================================================  =====  ========  ===========
 Symbol SRAM read issued                                top    0         0
 Symbol word registered                                 top    2         2
-Zero-forcing products, sums, shift and saturation      top    3 to 5    3 to 5
+Zero-forcing products, sums, slice index (carry-save)  top    3 to 5    3 to 5
 Slicing, grid centers, PAM indices                     top    6 + t     6 + t
 Stream-2 candidates, image products                    top    7 + t     7 + t
 Image sums, labels                                     top    8 + t     8 + t
@@ -382,11 +388,15 @@ core's counters directly, both as single-cycle synchronous paths.
 
 Each reset port is passed as data through two flip-flops of its own clock with
 no asynchronous clear, so that both its assertion and its release are
-synchronous. Only that output drives registers, clock-gate enables and ready
-outputs. The top registers the core reset once more before it goes to the
-tiles, and the tile registers it again. The four synchronizer flip-flops are
-not on a scan chain, because their input is an outside pin that shift mode
-must not disturb. Past the synchronizers every reset is synchronous, so every
+synchronous. Only that output drives registers and clock-gate enables. The
+core reset has a second synchronizer of the same two stages that gates only
+the ready and valid outputs (``sym_ready``, ``chan_ready``, ``llr_valid``), so
+that the port outputs do not hang on the large reset net. The two can differ
+by one cycle at an edge of ``rst_core_n``, which stays inside the two-cycle
+window of the interface specification. The top registers the core reset once
+more before it goes to the tiles, and the tile registers it again. The six
+synchronizer flip-flops are not on a scan chain, because their input is an
+outside pin that shift mode must not disturb. Past the synchronizers every reset is synchronous, so every
 functional flip-flop can be a scan flip-flop.
 
 The ``shift`` mode holds ``scan_en`` at 1 and runs both clocks at 100 MHz.

@@ -69,8 +69,9 @@ module mdet_chan_store
     end
   end
 
+  // the beat loads whenever the port is ready, so the port's valid drives no enable
   always_ff @(posedge clk) begin
-    if (chan_valid && chan_ready) begin
+    if (chan_ready) begin
       beat <= chan_data;
     end
   end
@@ -92,12 +93,13 @@ module mdet_chan_store
   logic [AGE_W-1:0] next_age;
   logic next_set;
   logic set_copy;
+  logic [1:0] set_free;
 
   assign next_set = !current_set;
   assign next_age = age[next_set];
   assign read_issue = span_en && state == READ && !beat_write;
   assign next_loaded = state == LOADED;
-  assign set_copy = state == WAIT_SET && next_age >= SET_FREE;
+  assign set_copy = state == WAIT_SET && set_free[next_set];
 
   always_comb begin
     state_next = state;
@@ -166,14 +168,18 @@ module mdet_chan_store
   end
 
   // set ages
+  // the compare with SET_FREE is registered from the next age, so that the wide copy enable starts from registers
   always_ff @(posedge span_clk) begin
     for (int s = 0; s < 2; s++) begin
       if (!rst_n) begin
         age[s] <= AGE_MAX;
+        set_free[s] <= 1'b1;
       end else if (read_en && read_set == 1'(s)) begin
         age[s] <= AGE_W'(1);
+        set_free[s] <= AGE_W'(1) >= SET_FREE;
       end else if (age[s] != AGE_MAX) begin
         age[s] <= age[s] + 1'b1;
+        set_free[s] <= age[s] + 1'b1 >= SET_FREE;
       end
     end
   end

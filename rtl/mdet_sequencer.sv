@@ -162,18 +162,29 @@ module mdet_sequencer
   end
 
   // counters
+  // the upper half of a counter steps on a registered flag that the lower half is all ones, which splits the carry chain
+  logic [1:0] count_step;
+  logic [1:0][31:0] count;
+  logic [1:0] low_full;
+
+  assign count_step = {stall, empty_start};
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cnt_empty_slots <= '0;
-      cnt_stall_cycles <= '0;
-    end else begin
-      if (empty_start) begin
-        cnt_empty_slots <= cnt_empty_slots + 1'b1;
-      end
-      if (stall) begin
-        cnt_stall_cycles <= cnt_stall_cycles + 1'b1;
+    for (int c = 0; c < 2; c++) begin
+      if (!rst_n) begin
+        count[c] <= '0;
+        low_full[c] <= 1'b0;
+      end else if (count_step[c]) begin
+        count[c][15:0] <= count[c][15:0] + 1'b1;
+        if (low_full[c]) begin
+          count[c][31:16] <= count[c][31:16] + 1'b1;
+        end
+        low_full[c] <= count[c][15:0] == 16'hfffe;
       end
     end
   end
+
+  assign cnt_empty_slots = count[0];
+  assign cnt_stall_cycles = count[1];
 
 endmodule

@@ -37,8 +37,10 @@ module mdet_top
 );
 
   // resets
-  // the synchronizer output gates the handshakes at once and its registered copy resets the core and the tiles
+  // the synchronizer output resets the core and the tiles through one more register and masks the counters
+  // a second synchronizer of the same port switches in the same cycle and gates only the ready and valid outputs, which keeps their paths short
   logic core_sync_n;
+  logic port_sync_n;
   logic core_rst_n;
   logic cfg_rst_n;
 
@@ -46,6 +48,12 @@ module mdet_top
     .clk       (clk_core),
     .rst_n_in  (rst_core_n),
     .rst_n_out (core_sync_n)
+  );
+
+  mdet_reset_sync u_port_reset_sync (
+    .clk       (clk_core),
+    .rst_n_in  (rst_core_n),
+    .rst_n_out (port_sync_n)
   );
 
   mdet_reset_sync u_cfg_reset_sync (
@@ -73,28 +81,30 @@ module mdet_top
   logic [3:0] fifo_block;
   logic [9:0] fifo_seq;
   logic [55:0] pair_word;
+  logic [3:0][47:0] pair_samples;
   logic tok_active;
   logic tok_pair;
   logic [SLOT_BITS-1:0] tok_cycle;
   logic tok_set;
 
   mdet_sym_buffer u_sym_buffer (
-    .clk        (clk_core),
-    .rst_n      (core_rst_n),
-    .ready_en   (core_sync_n),
-    .span_en    (span_en),
-    .scan_en    (scan_en),
-    .sym_valid  (sym_valid),
-    .sym_ready  (sym_ready),
-    .sym_data   (sym_data),
-    .read_en    (read_en),
-    .word_load  (tok_active && tok_pair && tok_cycle == '0),
-    .fifo_pop   (swap),
-    .pair_avail (pair_avail),
-    .fifo_valid (fifo_valid),
-    .fifo_block (fifo_block),
-    .fifo_seq   (fifo_seq),
-    .pair_word  (pair_word)
+    .clk          (clk_core),
+    .rst_n        (core_rst_n),
+    .ready_en     (port_sync_n),
+    .span_en      (span_en),
+    .scan_en      (scan_en),
+    .sym_valid    (sym_valid),
+    .sym_ready    (sym_ready),
+    .sym_data     (sym_data),
+    .read_en      (read_en),
+    .word_load    (tok_active && tok_pair && tok_cycle == '0),
+    .fifo_pop     (swap),
+    .pair_avail   (pair_avail),
+    .fifo_valid   (fifo_valid),
+    .fifo_block   (fifo_block),
+    .fifo_seq     (fifo_seq),
+    .pair_word    (pair_word),
+    .pair_samples (pair_samples)
   );
 
   // channel store
@@ -110,7 +120,7 @@ module mdet_top
   mdet_chan_store u_chan_store (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
-    .ready_en    (core_sync_n),
+    .ready_en    (port_sync_n),
     .span_en     (span_en),
     .scan_en     (scan_en),
     .chan_valid  (chan_valid),
@@ -177,22 +187,23 @@ module mdet_top
   logic [BC_TW-1:0] fe_data;
 
   mdet_front_end u_front_end (
-    .clk        (clk_core),
-    .rst_n      (core_rst_n),
-    .span_en    (span_en),
-    .scan_en    (scan_en),
-    .tok_active (tok_active),
-    .tok_pair   (tok_pair),
-    .tok_cycle  (tok_cycle),
-    .tok_set    (tok_set),
-    .pair_word  (pair_word),
-    .set_word   (set_word),
-    .pair_seq   (pair_seq),
-    .pair_shift (pair_shift),
-    .pi_push    (pi_push),
-    .pi_data    (pi_data),
-    .fe_valid   (fe_valid),
-    .fe_data    (fe_data)
+    .clk          (clk_core),
+    .rst_n        (core_rst_n),
+    .span_en      (span_en),
+    .scan_en      (scan_en),
+    .tok_active   (tok_active),
+    .tok_pair     (tok_pair),
+    .tok_cycle    (tok_cycle),
+    .tok_set      (tok_set),
+    .pair_word    (pair_word),
+    .pair_samples (pair_samples),
+    .set_word     (set_word),
+    .pair_seq     (pair_seq),
+    .pair_shift   (pair_shift),
+    .pi_push      (pi_push),
+    .pi_data      (pi_data),
+    .fe_valid     (fe_valid),
+    .fe_data      (fe_data)
   );
 
   // broadcast
@@ -272,7 +283,7 @@ module mdet_top
   );
 
   // llr buffer
-  // valid is masked by the synchronizer output because the buffer's own reset comes a cycle later
+  // valid is masked by the port synchronizer because the buffer's own reset comes a cycle later
   logic buffer_valid;
 
   mdet_llr_buffer u_llr_buffer (
@@ -288,10 +299,10 @@ module mdet_top
     .cnt_llr_words (cnt_llr_words)
   );
 
-  assign llr_valid = buffer_valid && core_sync_n;
+  assign llr_valid = buffer_valid && port_sync_n;
 
   // register file
-  // the counters are masked the same way to read 0 from the first cycle of a core reset
+  // the counters are masked by the synchronizer output to read 0 from the first cycle of a core reset
   mdet_regfile u_regfile (
     .clk              (clk_cfg),
     .rst_n            (cfg_rst_n),
