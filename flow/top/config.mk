@@ -1,0 +1,47 @@
+PROJECT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = mdet_top
+export DESIGN_NICKNAME = mdet_top
+export SYNTH_NETLIST_FILES = $(PROJECT)/build/top/synth/mdet_top.v
+export SDC_FILE = $(PROJECT)/build/top/flow.sdc
+
+# libraries, SRAMs and the hardened tile
+# The SRAM views are typical only and stand in every corner, with the derate that the SDC gives them.
+PLATFORM_LEF = $(PLATFORM_DIR)/lef
+PLATFORM_LIB = $(PLATFORM_DIR)/lib/NLDM
+SRAMS := fakeram_256x64 fakeram_256x128 fakeram7_64x256
+TILE_VIEWS := $(PROJECT)/build/tile/views
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_LEF)/$(sram).lef) $(TILE_VIEWS)/mdet_tile.lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach sram,$(SRAMS),$(PLATFORM_LIB)/$(sram).lib) $(TILE_VIEWS)/mdet_tile_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach sram,$(SRAMS),$(PLATFORM_LIB)/$(sram).lib) $(TILE_VIEWS)/mdet_tile_FF.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(foreach sram,$(SRAMS),$(PLATFORM_LIB)/$(sram).lib) $(TILE_VIEWS)/mdet_tile_TT.lib
+
+# floorplan
+# The outline is 1.25 to 1 and holds the west band, the 4 x 4 tile array with its spine and the east band with the keep-out.
+export DIE_AREA = 0 0 464.4 371.52
+export CORE_AREA = 1.08 1.08 463.32 370.44
+export TOP_WEST_BAND = 76
+export TOP_CHANNEL = 10
+export TOP_EDGE_MARGIN = 4
+export TOP_SRAM_GAP = 5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export FOOTPRINT_TCL = $(PROJECT)/flow/scripts/top_pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scripts/scan_swap.tcl
+export SCAN_EXCLUDE = u_core_reset_sync.* u_cfg_reset_sync.*
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/scripts/top_macros.tcl
+export TAPCELL_TCL = $(PROJECT)/flow/scripts/tapcell.tcl
+export PDN_TCL = $(PROJECT)/flow/scripts/top_pdn.tcl
+export FASTROUTE_TCL = $(PROJECT)/flow/scripts/top_fastroute.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS = 33
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/place_report.tcl
