@@ -64,7 +64,7 @@ $(tile_view_files) &: $(tile_results)/3_place.odb flow/scripts/views.tcl flow/co
 		VIEWS_SOURCE=3_place VIEWS_SDC=$(CURDIR)/build/tile/views.sdc VIEWS_DIR=$(CURDIR)/$(tile_views)) &&) true
 
 # top
-top_floorplan_scripts := $(addprefix flow/scripts/,top_plan.tcl top_pins.tcl ports.tcl top_macros.tcl scan_swap.tcl tapcell.tcl top_pdn.tcl top_fastroute.tcl)
+top_floorplan_scripts := $(addprefix flow/scripts/,top_plan.tcl top_pins.tcl ports.tcl top_macros.tcl scan_swap.tcl tapcell.tcl top_pdn.tcl)
 top_place_scripts := $(addprefix flow/scripts/,scan_stitch.tcl place_report.tcl)
 
 $(top_results)/1_2_yosys.v: build/top/synth/mdet_top.v
@@ -89,7 +89,7 @@ $(top_results)/3_place.odb: $(top_results)/2_floorplan.odb $(top_place_scripts)
 	$(call orfs,top,do-place)
 	$(call to_def,top,3_place)
 
-$(top_results)/congestion.txt: $(top_results)/3_place.odb flow/scripts/congestion.tcl flow/scripts/top_fastroute.tcl
+$(top_results)/congestion.txt: $(top_results)/3_place.odb flow/scripts/congestion.tcl
 	$(call orfs_run,top,congestion.tcl,congestion)
 	grep -A13 GRT-0096 build/top/logs/asap7/mdet_top/base/congestion.log > $@
 
