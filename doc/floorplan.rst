@@ -5,71 +5,246 @@ The floorplan follows the data flow from west to east. Symbols and channel
 updates enter on the west edge, the front end and the broadcast register sit in
 the west band beside the SRAMs that feed them, the sixteen tiles form a 4 x 4
 array around a horizontal spine, and the LLR path leaves on the east edge. The
-sizes below are those of the first synthesis with two lanes.
+tile is hardened once and placed sixteen times. The sizes below are derived
+from the synthesis of the RTL with two lanes and are fixed at RTL freeze.
 
 Tile
 ----
 
-==============================  ===============================================
-Item                            Value
-==============================  ===============================================
-Synthesized cells, flip-flops   20,187 cells, 3,708 flip-flops, 2,904 um2
-Placed cells                    21,065 cells and 842 taps, 3,107 um2
-Outline                         69.66 x 77.76 um, core inset 1.08 um
-Utilization as placed           61.4% of the core (68% at most)
-Routing layers                  M2 to M6, supply straps on M6
-Pins                            every signal on the south edge on M5
-Scan                            two chains of 1,854 flip-flops, stitched by place
-==============================  ===============================================
+Outline
+~~~~~~~
 
-The outline gives the synthesized area the 68% of the requirements with room
-for scan flip-flops (about 7% more area than plain ones) and for the buffers of
-repair. The pins face the spine: the rows below the spine are mirrored about
-the x axis, so their pins come to their north edge.
+The outline holds the synthesized cells, the larger scan flip-flops that
+replace the plain ones after the floorplan, and a margin for repair, at the
+68% utilization of the requirements.
+
+=================================================  ============
+Item                                               Area (um2)
+=================================================  ============
+Synthesized cells (20,187 cells, slow corner)      2,904
+Scan flip-flops, 3,708 x 0.073 (SDFHx1 over        270
+DFFHQNx1, five sites each)
+Repair margin, 10% of the synthesized cells        290
+Total                                              3,465
+Core at 68%                                        5,096
+Core as drawn, 67.50 x 75.60 um                    5,103
+=================================================  ============
+
+The core is 1,250 sites by 280 rows. A margin of 1.08 um on every side gives a
+die of 69.66 x 77.76 um, which is also the footprint that the top places and
+the size of the keep-out. Placement with port buffers and setup repair used
+2.4% of the repair margin. The rest is left for the clock tree and for hold
+buffers, which the requirements hold under 7% of the cell area, so a tile that
+takes its whole hold allowance ends near 72%.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+The tile routes on M2 to M6. Every signal pin lies on the south edge, on M5,
+spread evenly between points 2 um from the corners. This edge faces the spine
+in every row, because the rows below the spine are mirrored about the x axis.
+From west to east the pins are:
+
+==========================================  ==================================
+Pins                                        Reason for the place
+==========================================  ==================================
+``scan_in[0]``, ``scan_en``                 start of chain 0 at the west end
+``tile_index``, ``rst_core_n``, ``stall``,  control ahead of the data
+``bc_valid``
+``bc_data[0]`` to ``bc_data[137]``          first half of the broadcast word
+``scan_out[0]``, ``clk_core``,              middle of the edge, where chain 0
+``scan_in[1]``                              ends and chain 1 starts
+``bc_data[138]`` to ``bc_data[275]``        second half of the broadcast word
+``mo_valid``, ``mo_data[0]`` to             output groups
+``mo_data[71]``
+``scan_out[1]``                             end of chain 1 at the east end
+==========================================  ==================================
+
+Scan
+~~~~
+
+After the floorplan every ``DFFHQN`` flip-flop becomes the ``SDFH`` of the same
+drive and threshold, with ``SE`` on ``scan_en``. The kit's ``SDFH`` has only
+``QN``, so each stage of a chain inverts. After a first global placement the
+flip-flops are ordered along a serpentine through vertical bands 10 um wide,
+west to east, and cut into two chains of equal length (1,854 flip-flops each).
+Chain 0 holds the west half and chain 1 the east half. The clock gates keep
+their test enable on ``scan_en``.
 
 Top
 ---
 
-==============================  ===============================================
-Item                            Value
-==============================  ===============================================
-Die                             464.40 x 371.52 um (1.25 : 1), core inset 1.08 um
-West band                       76 um: two symbol SRAMs and the channel SRAM,
-                                stacked about the spine with pins facing east
-Tile array                      columns at x = 76 um plus multiples of 79.66 um,
-                                channels of 10 um, rows 0 and 1 mirrored
-Spine                           between rows 1 and 2, 32.5 um as placed
-East band                       two LLR SRAMs north of the keep-out, pins west
-Keep-out                        south-east corner, one tile's footprint
-                                (69.66 x 77.76 um): placement blockage and
-                                routing blockages on M1 to M4
-Routing layers                  signals M2 to M7, M8 and M9 supply alone
-Placed cells                    57,533 cells, 8,185 um2, 59.1% of the free core
-==============================  ===============================================
+Outline
+~~~~~~~
 
-The pins of the symbol port lie on the west edge north of the SRAM stack, in
-the order ``sym_valid``, ``sym_ready``, ``sym_data[0]`` to ``sym_data[55]``
-from north to south, and the channel port south of it in the same order. The
-LLR port is on the east edge north of the LLR SRAMs. The register port, the
-clocks, the resets and the scan ports are on the north edge, the scan ports of
-chain k over the column of tile k div 2.
+The width is set by the west band, the tile columns, the gap to the east band
+and the keep-out, and the height follows from the 1.25 : 1 outline. What is
+left of the height after the rows, the channels and the edge margins is the
+spine.
+
+========================================================  ==========
+Item                                                      um
+========================================================  ==========
+West band                                                 76.00
+Four tile columns, 4 x 69.66                              278.64
+Three channels between columns, 3 x 10                    30.00
+Gap between the array and the east band                   10.10
+Keep-out, one tile wide                                   69.66
+Width                                                     464.40
+Height, width / 1.25                                      371.52
+Edge margins, north and south, 2 x 4                      8.00
+Four tile rows, 4 x 77.76                                 311.04
+Two channels between rows, 2 x 10                         20.00
+Spine, the rest                                           32.48
+========================================================  ==========
+
+The core is inset 1.08 um, 8,560 sites by 1,368 rows. A narrower west band
+would leave a spine under 30 um, which the broadcast word, the partial minima
+and the spine's own logic need, so the band takes the width that the outline
+leaves. The west band's cells sit at a low density, and the register file
+takes its north-west corner under the register port.
+
+Tiles
+~~~~~
+
+Tile i stands in column i div 4 and row i mod 4, so that each column holds the
+four tiles that the first stage of the minimum tree combines (tiles 4k to
+4k + 3), and that stage can sit in the spine under its column. The index is
+read from the ties on each tile's ``tile_index`` pins.
+
+======  =========  ============  ==============  ===========
+Row     y (um)     Orientation   Pins face       Tiles
+======  =========  ============  ==============  ===========
+3       289.76     R0            south           3, 7, 11, 15
+2       202.00     R0            south (spine)   2, 6, 10, 14
+1       91.76      MX            north (spine)   1, 5, 9, 13
+0       4.00       MX            north           0, 4, 8, 12
+======  =========  ============  ==============  ===========
+
+The columns start at x = 76.03, 155.66, 235.34 and 315.02 um (placed on the
+routing grid), so the channels are 9.97 to 10.02 um wide against the 12 um of
+the requirements. The channels hold no rows and no cells. The outer rows reach
+the spine over the inner tiles on M7, which the tiles leave free.
+
+SRAMs and keep-out
+~~~~~~~~~~~~~~~~~~
+
+The macros are found by their masters and placed flush with the core's edge,
+because rows under 14 um beside a macro get no tap. They are 5 um apart.
+
+===========================  ==============  ==================  ===========
+Instance                     Lower left      Orientation         Pins face
+===========================  ==============  ==================  ===========
+``u_sym_ram0``               1.08, 214.18    MY                  east
+``u_sym_ram1``               1.08, 167.18    MY                  east
+``u_chan_ram``               1.08, 115.39    MY                  east
+``u_llr_ram0``               446.60, 82.80   R0                  west
+``u_llr_ram1``               446.60, 171.79  R0                  west
+===========================  ==============  ==================  ===========
+
+The west stack is centred on the spine, so the symbol and channel SRAMs are
+close to the front end at the spine's west end. The LLR SRAMs stand in the east
+band north of the keep-out with their pins towards the LLR logic.
+
+The keep-out covers the south-east corner, x from 394.74 to 464.40 um and y
+from 0 to 77.76 um. It holds a placement blockage and routing blockages on M1
+to M4, and its rows are removed, including the row that starts on its north
+edge, whose rail would otherwise lie along the edge inside it.
+
+Pins
+~~~~
+
+==========  ===============================================  ===============================
+Edge        Pins, in order                                   Stretch
+==========  ===============================================  ===============================
+west        ``sym_valid``, ``sym_ready``, ``sym_data[0]``    north of the SRAM stack, from
+            to ``sym_data[55]``, north to south              y = 369.52 down to 261.16
+west        ``chan_valid``, ``chan_ready``,                  south of the SRAM stack, from
+            ``chan_data[0]`` to ``chan_data[127]``, north    y = 110.36 down to 2.00
+            to south
+east        ``llr_valid``, ``llr_ready``, ``llr_data[0]``    north of the LLR SRAMs
+            to ``llr_data[127]``
+north       ``axil_*``, ``clk_cfg``, ``rst_cfg_n``,          over the west band
+            ``scan_en``, ``scan_in[32]``, ``scan_out[32]``
+north       ``scan_in[k]``, ``scan_out[k]`` for k = 0 to 31  over the column of tile k div 2
+north       ``rst_core_n``, ``clk_core``                     over the channel between
+                                                             columns 1 and 2
+==========  ===============================================  ===============================
+
+The west order above is the published pin order of the symbol and channel
+ports. Pins on the west and east edges are on M4, those on the north edge on
+M5. The core clock and reset enter in the middle of the array, so the
+synchronizers sit midway between the port handshakes that they gate on both
+edges.
+
+Scan
+~~~~
+
+The six synchronizer flip-flops stay plain, and every other flip-flop becomes a
+scan flip-flop. After a first global placement the ``clk_core`` flip-flops are
+ordered along the same serpentine as in the tile and cut into 32 segments of
+about 290. Chain k takes the free segment, in either direction, with the least
+wire from ``scan_in[k]`` to its first flip-flop and from its last flip-flop to
+the chain input of its tile. Chain 32 holds the 125 ``clk_cfg`` flip-flops.
+The longest chain, a segment and a tile chain, has 2,142 flip-flops.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on M2 to M7, and M8 and M9 carry the supply alone.
 
 Power grid
 ----------
 
-The cells' rails run on M1 and M2 and are joined by straps on M5 (5.4 um
-pitch) and M6 (5.4 um pitch). Sparse M7 straps (10.8 um) leave the tracks over
-the inner tiles to the spine's wires. M8 and M9 straps of 1.6 um at a 25 um
-pitch carry the supply alone and are fed on M9. The tiles' M6 straps are joined
-to the top's M7 straps, and the SRAMs' M4 rails to the top's M5 straps. The
-vias above M6 use the wider cut pitches that the kit's deck needs. The static
-drop budget is 0.6% in the tile and 2.4% in the top. It has not been analysed
-yet.
+===========  =====  ===========  ==========  =======================================
+Layer        Level  Width (um)   Pitch (um)  Use
+===========  =====  ===========  ==========  =======================================
+M1, M2       both   0.018        0.54        rails along the rows
+M5           both   0.12         5.4         straps, over the SRAMs too
+M6           both   0.288        5.4         straps, the tile's supply pins
+M7           top    0.544        10.8        straps over the tiles
+M8           top    1.6          25          straps
+M9           top    1.6          25          straps, the top's supply pins
+===========  =====  ===========  ==========  =======================================
+
+Each pitch holds one VDD and one VSS strap. The M7 straps are sparse because
+M7 carries the wires to the outer rows over the inner tiles. The top's M7
+straps cross the tiles' M6 straps and are joined to them, and the top's M5
+straps cross the SRAMs' M4 rails. The vias from M6 to M7 and from M7 to M8
+have a cut pitch of 0.078 um and those from M8 to M9 of 0.114 um, as the kit's
+deck needs. The static drop is shared as 0.6% in the tile and 2.4% in the top,
+and the supply is fed on the M9 straps in a 50 um grid for each rail. Neither
+drop has been analysed yet.
 
 Clocking
 --------
 
-The clock tree has not been built yet. The plan is a tree per tile, then the
-top's tree driving each tile's clock pin early by the tile's own insertion
-delay, with the SRAM clock pins on the register tree and ``clk_cfg`` balanced
-to ``clk_core`` at the crossing registers within 30 ps.
+``clk_core`` enters on the north edge over the channel between columns 1 and
+2, about in the middle of the die. Each tile has its own tree from its clock
+pin in the middle of its spine-facing edge, and the top's tree drives each
+tile's clock pin early by the tile's insertion delay, so that registers of both
+levels meet within the 120 ps skew of the requirements. The SRAM clock pins
+hang on the register tree. ``clk_cfg`` enters over the west band and clocks the
+register file alone, balanced to ``clk_core`` at the crossing registers within
+30 ps. The trees are not built yet, and the placed figures are on ideal clocks.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds the placed DEF of each level and its flow
+settings to these targets, and fails on any miss or on an input it cannot read:
+
+* every instance placed, and every master with a view;
+* signal pins and wires on M6 at most in the tile and on M7 at most in the top,
+  the grid up to M6 in the tile, and M8 and M9 with no signal pin;
+* every signal pin on its edge, and the west pins in the published order;
+* the tile's cells and taps at most 68% of its core;
+* the 16 tiles in a 4 x 4 array, channels of 12 um at most and free of cells,
+  and every tile's pins facing the spine;
+* SRAM pins facing the logic, east in the west band and west in the east band;
+* the keep-out free of cells, rows and M1 to M4 wires, with its placement and
+  routing blockages;
+* every flip-flop a scan flip-flop but the synchronizers, and every scan
+  flip-flop on a chain that runs from its ``scan_in`` port to its
+  ``scan_out`` port in one clock domain, with at most 3,000 flip-flops, the
+  top's chain k passing through chain k mod 2 of tile k div 2.

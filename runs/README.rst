@@ -1,23 +1,25 @@
 Runs
 ====
 
-Each row is a run of the flow that decided something. Slack is setup at the
-slow corner (SS, 0.63 V, 100 C) on estimated wires with ideal clocks, after the
-setup repair that follows detailed placement. Hold is at the fast corner.
-Overflow is the global router's total on the placed top. Figures come from
-``build/LEVEL/reports/asap7/*/base/placed.txt`` and the congestion report of
-the named commit.
+This folder keeps the table of the flow's runs (``table.rst``) and a short
+record of each run that decided something, failed ones too. A record gives the
+failing paths or report lines, the diagnosis, the fix and the figures before
+and after.
 
-===  =======  =====  =========  ========  ========  =========  ========  ==========  ==========
-Run  Commit   Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC         Area (um2)
-===  =======  =====  =========  ========  ========  =========  ========  ==========  ==========
-P0   75a0c86  tile   placement  +4.1      0         not read   not run   not routed  not read
-P0   75a0c86  top    placement  -625.2    -128,748  not read   796       not routed  8,541
-P1   755878a  tile   placement  +22.3     0         +3.1       not run   not routed  3,107
-P1   755878a  top    placement  -339.6    -7,061    -6.2       not run   not routed  8,185
-===  =======  =====  =========  ========  ========  =========  ========  ==========  ==========
+Slack is setup at the slow corner (SS, 0.63 V, 100 C) on estimated wires with
+ideal clocks, and hold is at the fast corner. Both come from
+``build/LEVEL/reports/asap7/mdet_LEVEL/base/placed.txt``. Overflow is the
+global router's total on the placed level (``make congestion-tile`` and
+``make congestion-top``), area is the placed cell area without taps, and DRC
+counts the router's markers, which exist only once a level is routed.
 
-P0 is the stock placement step with slew and load repair only, and P1 adds a
-setup repair after detailed placement. P0 ran the flow scripts of ``755878a``
-without that repair on the RTL of ``75a0c86``. The record of the decision is
-in ``placement.rst``.
+==========================  ==========================================================
+Record                      Decision
+==========================  ==========================================================
+``tile-outline.rst``        tile outline re-derived from the grown synthesis
+``top-scan-mode.rst``       top placed with ``scan_en`` at its mission value, scan
+                            ports over their tiles' columns
+``top-tile-order.rst``      tiles placed in columns of four by index, after the
+                            row channels overflowed
+``placement.rst``           setup repair after detailed placement
+==========================  ==========================================================

@@ -1,45 +1,48 @@
-Placement of both levels
-========================
+Setup repair after placement
+============================
 
-The first placement of the full-size netlists (16 tiles of 21,065 cells and a
-top of 57,533 cells, two lanes) met the clock in the tile and missed it by
-625 ps in the top. The worst paths were the broadcast word to the far tiles
-and the stall register's own feedback:
+The stock placement step repairs slew and load only, so the first placement of
+the top in columns of four (``top-tile-order.rst``) showed the netlist before
+any setup repair. Its worst path was the broadcast valid to the farthest tile,
+where one small buffer drove a long wire::
 
-::
+    Startpoint: u_broadcast.bc_valid$_SDFF_PP0_
+    Endpoint: g_tile[15].u_tile
+         1   58.9   68.0  300.8 v rebuffer4960/Y (BUFx12_ASAP7_75t_L)
+         2   56.2  409.1  709.8 v rebuffer4943/Y (BUFx2_ASAP7_75t_SL)
+         1    4.1  356.5 1066.3 v rebuffer13808/Y (BUFx2_ASAP7_75t_L)
+                            -780.4   slack (VIOLATED)
 
-    g_tile[15].u_tile/bc_data[84]  from u_broadcast.bc_data[84]   -625.2 ps
-        buffers 965 ps, wire 214 ps, best wire 148 ps, 21 buffers, detour 1.71
-    u_sequencer.stall/D            from u_sequencer.stall         -604.3 ps
-        buffers 499 ps, wire 489 ps, best wire 0.3 ps
+A setup repair and a second detailed placement now run in the last hook of the
+placement step, before the placed figures are taken. The top's RTL changed
+slightly between the two runs (9,318 and 9,316 scan flip-flops).
 
-The path reports show that most of the time went into buffers, while the best
-wire for the broadcast path takes 148 ps. The stock placement step repairs only
-slew and load, so the placed netlist had no setup repair at all. A setup
-repair followed by detailed placement was added to the step's last hook.
+=============================  ==============  ==============
+Top figure                     Before          After
+=============================  ==============  ==============
+WNS (ps)                       -780.4          -355.0
+TNS (ps)                       -57,784         -7,155
+Cells                          59,304          57,369
+Broadcast to tile 15 (ps)      -780.4          -165.1
+Overflow (tracks)              796             246
+=============================  ==============  ==============
 
-=========================  ==========  ==========
-Top figure                 P0          P1
-=========================  ==========  ==========
-WNS (ps)                   -625.2      -339.6
-TNS (ps)                   -128,748    -7,061
-Worst mission path (ps)    -625.2      -187.9 (broadcast to tile 12)
-Cells                      59,304      57,533
-=========================  ==========  ==========
+The tile places at +22.3 ps after the same repair. What remains open in the
+top, worst first:
 
-What remains open in the top after P1, worst first:
+* ``scan_out`` ports (-355 ps at ``scan_out[16]``). They are driven by the
+  last flip-flop of a tile's chain, which also switches in the mission mode,
+  and every mode gives them the scan budget of 40%. The far tiles' chains end
+  up to 300 um from the north edge. They need their budget in the shift mode
+  alone with a written exception in the mission mode, or a retiming register
+  near the edge.
+* ``chan_ready`` (-191 ps) and ``llr_valid`` (-190 ps) from the port reset
+  synchronizer, which gates outputs on the west and the east edge from one
+  place. A synchronizer copy for each edge would remove the long wire.
+* The first flip-flops of scan segments (to -181 ps at ``SI``), fed from the
+  north-edge scan ports in the mission mode.
+* The broadcast word to tile 15 (-165 ps) and the stall register
+  (``u_sequencer.stall``, -158 ps).
 
-* ``scan_out`` ports from the tiles' chains (-340 ps). The flow leaves
-  ``scan_en`` free, so the chains are timed at the mission period with the
-  scan budget of 40%. In the mission mode these outputs are not read, so they
-  need a written exception, or their budget moved to the shift mode alone.
-* The broadcast word to the far tiles (-188 ps) and ``llr_valid`` from the
-  port reset synchronizer (-186 ps). Both have their best wire well inside the
-  budget, so the next run gives the broadcast and stall nets their own upper
-  layers (``set_net_routing``), copies the stall register for each group of
-  tiles, and places a separate port reset register near each port edge.
-* The stall register's feedback through its own fanout. Separate copies for
-  the sequencer, the top's clock gates and the tiles remove it.
-
-Not run: clock tree, routing, hold repair, and the congestion map after P1.
-The overflow of 796 is from P0.
+Not run: the clock tree, routing and hold repair. The figures rest on ideal
+clocks and estimated wires.

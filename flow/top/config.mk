@@ -32,11 +32,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FOOTPRINT_TCL = $(PROJECT)/flow/scripts/top_pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scripts/scan_swap.tcl
-export SCAN_EXCLUDE = u_core_reset_sync.* u_cfg_reset_sync.*
+export SCAN_EXCLUDE = u_core_reset_sync.* u_port_reset_sync.* u_cfg_reset_sync.*
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/scripts/top_macros.tcl
 export TAPCELL_TCL = $(PROJECT)/flow/scripts/tapcell.tcl
 export PDN_TCL = $(PROJECT)/flow/scripts/top_pdn.tcl
-export FASTROUTE_TCL = $(PROJECT)/flow/scripts/top_fastroute.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
