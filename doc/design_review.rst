@@ -35,33 +35,33 @@ it. Bench runs are named by their ``+test`` argument.
    * - 4
      - With one lane the slot is 16 cycles and the planned latency is 45 cycles against the 44-cycle bound.
      - medium
-     - The redundant 25th minimum is dropped, minima leave in six     l groups of four, and the last minimum update writes the output register. With the seven-stage metric of the specification the latency is 36 cycles with two lanes and 44 with one.
-     - atency check with ``LANES`` = 1 and 2
+     - The redundant 25th minimum is dropped, minima leave in six groups of four, and the last minimum update writes the output register. With the seven-stage metric of the specification the latency is 36 cycles with two lanes and 44 with one.
+     - latency check with ``LANES`` = 1 and 2
    * - 5
-     - A broadcast register at the spine's center makes the word  m cross the spine's west half twice, 776 of 875 M4 and M6 tracks in a 24 um spine.
-     - edium    T
-     - he broadcast register sits at the spine's west end, the       gl stall register at its center, and the spine is widened from the first global route.
-     - obal-route congestion map of the top, flat timing of the broadcast and stall paths
+     - A broadcast register at the spine's center makes the word cross the spine's west half twice, 776 of 875 M4 and M6 tracks in a 24 um spine.
+     - medium
+     - The broadcast register stands once for each tile column and is fed from the front end at the spine's west end, so the word crosses the spine once and each copy drives only its column's four tiles. The stall is the OR of two registers, one beside the LLR buffer and one in the sequencer, so no stall path crosses the die twice. The spine is widened from the first global route.
+     - global-route congestion map of the top, flat timing of the broadcast and stall paths
    * - 6
      - Carrier recovery keeps sending while the LLR port is held. An 8-entry FIFO of side bits per pair overflows at the ninth pair and falls out of step with the symbol SRAM, or, if its fullness lowers ``sym_ready``, only 8 of 512 words are usable and a bank that swaps when full never swaps.
      - high
      - The FIFO holds only block changes, each with its pair's sequence number. ``sym_ready`` falls when it is full. Banks swap whenever the drain bank is empty and the fill bank is not.
      - ``backpressure``
    * - 7
-     - Blocks change every five pairs. The load of the block      h after next starts at the swap and overwrites the tiles' table and the front-end set while pairs of the previous block still read them.
-     - igh      E
-     - very pair carries its set select to the tile's table read.     ` A load writes the front-end set only 14 span cycles after the last pair that used it started, and the tiles' table only ``13 + SLOT`` span cycles after.
-     - `blocks``
+     - Blocks change every five pairs. The load of the block after next starts at the swap and overwrites the tiles' table and the front-end set while pairs of the previous block still read them.
+     - high
+     - Every pair carries its set select to the tile's table read. A load writes the front-end set only 14 span cycles after the last pair that used it started, and the tiles' table only ``13 + SLOT`` span cycles after.
+     - ``blocks``
    * - 8
-     - The stall rises while a block load sends table entries.    h Entries sent into the held broadcast register are lost, and the load reports complete with stale entries.
-     - igh      T
-     - he load sequence, its entry counter and its writes advance     ` only when the span does. SRAM words already read are kept in the staging register through a stall.
-     - `backpressure``, ``blocks``
+     - The stall rises while a block load sends table entries. Entries sent into the held broadcast register are lost, and the load reports complete with stale entries.
+     - high
+     - The load sequence, its entry counter and its writes advance only when the span does. SRAM words already read are kept in the staging register through a stall.
+     - ``backpressure``, ``blocks``
    * - 9
-     - ``rst_cfg_n`` is asserted just before a ``clk_cfg`` edge.  m An asynchronously cleared synchronizer drops its output inside the setup window of the configuration registers, so the LLR shift can be taken half cleared, and ready outputs fall mid-cycle outside their port budgets.
-     - edium    E
-     - ach reset port passes as data through two flip-flops of its   `` own clock with no asynchronous clear, so assertion and release are both synchronous. Only that output drives registers, clock-gate enables and ready outputs, and the minimum reset length counts its two cycles.
-     - reset_cfg``, ``reset_both``
+     - ``rst_cfg_n`` is asserted just before a ``clk_cfg`` edge. An asynchronously cleared synchronizer drops its output inside the setup window of the configuration registers, so the LLR shift can be taken half cleared, and ready outputs fall mid-cycle outside their port budgets.
+     - medium
+     - Each reset port passes as data through two flip-flops of its own clock with no asynchronous clear, so assertion and release are both synchronous. Only that output drives registers, clock-gate enables and ready outputs, and the minimum reset length counts its two cycles.
+     - ``reset_cfg``, ``reset_both``
 
 Findings that needed no change
 ------------------------------

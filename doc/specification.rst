@@ -221,8 +221,11 @@ slot counter and the channel store's load sequence. The symbol fill, the
 look-ahead FIFO, channel writes, the LLR drain and the register file never
 stall.
 
-The stall register ``stall`` holds every register of the span in the same
-cycle through clock-gate enables. Its next value is set by:
+The stall ``stall`` holds every register of the span in the same cycle
+through clock-gate enables. It is the OR of two registers, each set in the
+cycle after its cause: ``stall_full`` beside the LLR buffer and
+``stall_underrun`` in the sequencer. Each cause is registered where it arises,
+so no stall path crosses the die twice. The causes are:
 
 * almost-full: the LLR buffer's fill bank holds 255 or more words after this
   cycle's write and no swap is due, so the write of the next cycle could be
@@ -232,7 +235,7 @@ cycle through clock-gate enables. Its next value is set by:
   either symbol bank, and no pair with the last-of-frame flag is in flight.
 
 Because the whole span is held, no pair in flight needs space in the LLR
-buffer, and the almost-full threshold is one word. ``stall`` is 0 in reset,
+buffer, and the almost-full threshold is one word. Both stall registers are 0 in reset,
 and the synchronized reset forces the enable of every clock gate whose
 registers have a reset to 1, so synchronous resets always see clock edges.
 The gates of the weight-table entries open only for a table write, since the
@@ -324,12 +327,12 @@ Unit                    Level  Function
 Symbol buffer           top    Fill and drain banks (two 256 x 64 SRAMs), look-ahead FIFO
 Channel store           top    Channel writes, block loads, the two front-end sets
 Front end               top    Zero-forcing, slicing, stream-2 images and labels
-Broadcast               top    The broadcast register (276 bits with two lanes)
+Broadcast               top    The broadcast register (276 bits with two lanes), one copy per tile column
 Pair-metric tile        tile   Stream-1 image, weighted metric, 24 running minima
 Minimum trees           top    Capture of the tiles' groups, M1 and M2
 LLR formation           top    Subtraction, shift, rounding, saturation, packing
-LLR buffer              top    Fill and drain banks (two 256 x 128 SRAMs), LLR port
-Sequencer               top    Slot counter, stall register, empty slots, pair queue
+LLR buffer              top    Fill and drain banks (two 256 x 128 SRAMs), LLR port, almost-full stall register
+Sequencer               top    Slot counter, underrun stall register, empty slots, pair queue
 Register file           top    AXI4-Lite slave on ``clk_cfg``
 ======================  =====  =====================================================
 
@@ -337,7 +340,8 @@ Broadcast word
 ~~~~~~~~~~~~~~
 
 The broadcast register drives ``bc_valid`` (the slot carries a pair) and
-``bc_data`` to all tiles. With ``BASE = 118`` and ``LANE_W = 64``:
+``bc_data`` to the tiles. It stands four times, one copy for each tile
+column, and each copy drives the four tiles of its column. With ``BASE = 118`` and ``LANE_W = 64``:
 
 ======================  ==========================================  =====
 Field                   Bits                                        Width
@@ -389,15 +393,17 @@ core's counters directly, both as single-cycle synchronous paths.
 Each reset port is passed as data through two flip-flops of its own clock with
 no asynchronous clear, so that both its assertion and its release are
 synchronous. Only that output drives registers and clock-gate enables. The
-core reset has a second synchronizer of the same two stages that gates only
-the ready and valid outputs (``sym_ready``, ``chan_ready``, ``llr_valid``), so
-that the port outputs do not hang on the large reset net. The two can differ
-by one cycle at an edge of ``rst_core_n``, which stays inside the two-cycle
-window of the interface specification. The top registers the core reset once
-more before it goes to the tiles, and the tile registers it again. The six
-synchronizer flip-flops are not on a scan chain, because their input is an
-outside pin that shift mode must not disturb. Past the synchronizers every reset is synchronous, so every
-functional flip-flop can be a scan flip-flop.
+core reset has two more synchronizers of the same two stages, one beside the
+west edge that gates ``sym_ready`` and ``chan_ready`` and one beside the east
+edge that gates ``llr_valid``, so that the port outputs neither hang on the
+large reset net nor cross the die. They can differ from the core's by one
+cycle at an edge of ``rst_core_n``, which stays inside the two-cycle window of
+the interface specification. The top registers the core reset once more before
+it goes to the tiles and the units, and once more in parallel for the
+sequencer alone. The tile registers it again. The eight synchronizer
+flip-flops are not on a scan chain, because their input is an outside pin
+that shift mode must not disturb. Past the synchronizers every reset is
+synchronous, so every functional flip-flop can be a scan flip-flop.
 
 The ``shift`` mode holds ``scan_en`` at 1 and runs both clocks at 100 MHz.
 Every clock gate is a wrapper around the kit's ICG with its test enable on

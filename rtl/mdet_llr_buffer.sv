@@ -4,7 +4,8 @@ module mdet_llr_buffer (
   input  logic         scan_en,
   input  logic         wr_en,
   input  logic [127:0] wr_data,
-  output logic         af,
+  input  logic         valid_en,
+  output logic         stall_full,
   output logic         llr_valid,
   input  logic         llr_ready,
   output logic [127:0] llr_data,
@@ -52,7 +53,17 @@ module mdet_llr_buffer (
   end
 
   // the stall follows af a cycle later, so af rises while one word is still free
+  logic af;
+
   assign af = !swap && (fill_count + 9'(wr_en) >= 9'(BANK_WORDS - 1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stall_full <= 1'b0;
+    end else begin
+      stall_full <= af;
+    end
+  end
 
   always @(posedge clk) begin
     if (rst_n)
@@ -106,7 +117,7 @@ module mdet_llr_buffer (
   logic         entry_clk [QUEUE_DEPTH];
   logic [127:0] entry [QUEUE_DEPTH];
 
-  assign llr_valid = head_valid & rst_n;
+  assign llr_valid = head_valid & valid_en;
   assign pop = llr_valid & llr_ready;
 
   always_comb begin

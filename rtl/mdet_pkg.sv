@@ -5,6 +5,7 @@ package mdet_pkg;
   localparam int SLOT = 16 / LANES;
   localparam int SLOT_BITS = $clog2(SLOT);
   localparam int TILES = 16;
+  localparam int COLUMNS = 4;
 
   // numeric widths
   localparam int SAMPLE_W = 12;

@@ -3,7 +3,6 @@ module mdet_sequencer
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 span_en,
   input  logic                 scan_en,
   input  logic                 pair_avail,
   input  logic                 fifo_valid,
@@ -11,10 +10,10 @@ module mdet_sequencer
   input  logic                 word_last,
   input  logic                 current_set,
   input  logic                 next_loaded,
-  input  logic                 llr_af,
+  input  logic                 stall_full,
   input  logic                 llr_write_last,
   input  logic [3:0]           cfg_shift,
-  output logic                 stall,
+  output logic                 stall_underrun,
   output logic                 read_en,
   output logic                 read_set,
   output logic                 swap,
@@ -28,7 +27,13 @@ module mdet_sequencer
   output logic [31:0]          cnt_stall_cycles
 );
 
+  // the sequencer keeps its own span enable, so that the stall loop stays inside it
+  logic stall;
+  logic span_en;
   logic span_clk;
+
+  assign stall = stall_full || stall_underrun;
+  assign span_en = !stall || !rst_n;
 
   mdet_clock_gate u_span_gate (
     .clk     (clk),
@@ -69,12 +74,12 @@ module mdet_sequencer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stall <= 1'b0;
+      stall_underrun <= 1'b0;
       start_pair <= 1'b0;
       start_change <= 1'b0;
       start_empty <= 1'b0;
     end else begin
-      stall <= llr_af || underrun;
+      stall_underrun <= underrun;
       start_pair <= pair_avail && (!block_change || next_loaded);
       start_change <= pair_avail && block_change && next_loaded;
       start_empty <= pair_avail ? block_change && !next_loaded : last_count != '0;

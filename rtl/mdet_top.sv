@@ -38,10 +38,12 @@ module mdet_top
 
   // resets
   // the synchronizer output resets the core and the tiles through one more register and masks the counters
-  // a second synchronizer of the same port switches in the same cycle and gates only the ready and valid outputs, which keeps their paths short
+  // one more synchronizer of the same port beside each port edge gates only that edge's ready and valid outputs
   logic core_sync_n;
-  logic port_sync_n;
+  logic west_sync_n;
+  logic east_sync_n;
   logic core_rst_n;
+  logic seq_rst_n;
   logic cfg_rst_n;
 
   mdet_reset_sync u_core_reset_sync (
@@ -50,10 +52,16 @@ module mdet_top
     .rst_n_out (core_sync_n)
   );
 
-  mdet_reset_sync u_port_reset_sync (
+  mdet_reset_sync u_west_reset_sync (
     .clk       (clk_core),
     .rst_n_in  (rst_core_n),
-    .rst_n_out (port_sync_n)
+    .rst_n_out (west_sync_n)
+  );
+
+  mdet_reset_sync u_east_reset_sync (
+    .clk       (clk_core),
+    .rst_n_in  (rst_core_n),
+    .rst_n_out (east_sync_n)
   );
 
   mdet_reset_sync u_cfg_reset_sync (
@@ -62,14 +70,20 @@ module mdet_top
     .rst_n_out (cfg_rst_n)
   );
 
+  // the sequencer takes its own copy of the reset register
   always_ff @(posedge clk_core) begin
     core_rst_n <= core_sync_n;
+    seq_rst_n <= core_sync_n;
   end
 
-  // span enable
+  // stall and span enable
+  // the two causes are registered where they arise, at the LLR buffer and in the sequencer
+  logic stall_full;
+  logic stall_underrun;
   logic stall;
   logic span_en;
 
+  assign stall = stall_full || stall_underrun;
   assign span_en = !stall || !core_rst_n;
 
   // symbol buffer
@@ -90,7 +104,7 @@ module mdet_top
   mdet_sym_buffer u_sym_buffer (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
-    .ready_en     (port_sync_n),
+    .ready_en     (west_sync_n),
     .span_en      (span_en),
     .scan_en      (scan_en),
     .sym_valid    (sym_valid),
@@ -120,7 +134,7 @@ module mdet_top
   mdet_chan_store u_chan_store (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
-    .ready_en    (port_sync_n),
+    .ready_en    (west_sync_n),
     .span_en     (span_en),
     .scan_en     (scan_en),
     .chan_valid  (chan_valid),
@@ -142,7 +156,6 @@ module mdet_top
   );
 
   // sequencer
-  logic llr_af;
   logic llr_wr_en;
   logic [127:0] llr_wr_data;
   logic [3:0] cfg_shift;
@@ -154,8 +167,7 @@ module mdet_top
 
   mdet_sequencer u_sequencer (
     .clk              (clk_core),
-    .rst_n            (core_rst_n),
-    .span_en          (span_en),
+    .rst_n            (seq_rst_n),
     .scan_en          (scan_en),
     .pair_avail       (pair_avail),
     .fifo_valid       (fifo_valid),
@@ -163,10 +175,10 @@ module mdet_top
     .word_last        (pair_word[55]),
     .current_set      (current_set),
     .next_loaded      (next_loaded),
-    .llr_af           (llr_af),
+    .stall_full       (stall_full),
     .llr_write_last   (llr_wr_en && llr_wr_data[127]),
     .cfg_shift        (cfg_shift),
-    .stall            (stall),
+    .stall_underrun   (stall_underrun),
     .read_en          (read_en),
     .read_set         (read_set),
     .swap             (swap),
@@ -206,9 +218,9 @@ module mdet_top
     .fe_data      (fe_data)
   );
 
-  // broadcast
-  logic bc_valid;
-  logic [BC_W-1:0] bc_data;
+  // broadcast, one register copy for each tile column
+  logic [COLUMNS-1:0] bc_valid;
+  logic [COLUMNS-1:0][BC_W-1:0] bc_data;
 
   mdet_broadcast u_broadcast (
     .clk      (clk_core),
@@ -235,8 +247,8 @@ module mdet_top
       .clk_core   (clk_core),
       .rst_core_n (core_rst_n),
       .tile_index (4'(i)),
-      .bc_valid   (bc_valid),
-      .bc_data    (bc_data),
+      .bc_valid   (bc_valid[i / (TILES / COLUMNS)]),
+      .bc_data    (bc_data[i / (TILES / COLUMNS)]),
       .stall      (stall),
       .mo_valid   (mo_valid[i]),
       .mo_data    (mo_data[MO_W*i +: MO_W]),
@@ -283,8 +295,7 @@ module mdet_top
   );
 
   // llr buffer
-  // valid is masked by the port synchronizer because the buffer's own reset comes a cycle later
-  logic buffer_valid;
+  // valid is masked by the east synchronizer because the buffer's own reset comes a cycle later
 
   mdet_llr_buffer u_llr_buffer (
     .clk           (clk_core),
@@ -292,14 +303,13 @@ module mdet_top
     .scan_en       (scan_en),
     .wr_en         (llr_wr_en),
     .wr_data       (llr_wr_data),
-    .af            (llr_af),
-    .llr_valid     (buffer_valid),
+    .valid_en      (east_sync_n),
+    .stall_full    (stall_full),
+    .llr_valid     (llr_valid),
     .llr_ready     (llr_ready),
     .llr_data      (llr_data),
     .cnt_llr_words (cnt_llr_words)
   );
-
-  assign llr_valid = buffer_valid && port_sync_n;
 
   // register file
   // the counters are masked by the synchronizer output to read 0 from the first cycle of a core reset
