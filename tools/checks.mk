@@ -1,4 +1,4 @@
-# checks at RTL that the sign-off command does not make
+# checks that the sign-off command does not make
 
 CHECKS_DIR ?= build/checks
 CHECKS_SEED ?= 1
@@ -26,3 +26,89 @@ fourstate:
 	if [ $$status -ne 0 ] || ! grep -q '^FOURSTATE PASS' $(fourstate_dir)/sim.log; then \
 	  echo "FAIL fourstate: exit $$status, see $(fourstate_dir)/sim.log"; exit 1; \
 	fi
+
+# scan shift through every chain of the layout netlists
+# The netlists default to the placed databases, and the routed ones can be named instead.
+scan_dir := $(CHECKS_DIR)/scan
+TILE_SCAN_NETLIST ?= $(scan_dir)/mdet_tile.v
+TOP_SCAN_NETLIST ?= $(scan_dir)/mdet_top.v
+scan_libs := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+scan_tile_models := $(scan_dir)/cells.v tb/models/icg_cell.sv
+scan_top_models := $(scan_tile_models) $(addprefix tb/models/,fakeram_256x64.sv fakeram_256x128.sv fakeram7_64x256.sv)
+scan_script := tests/scan/chains.py
+SCAN_TIMEOUT ?= 600
+
+# gatesyn writes no model for a clock gate, so the ICG model comes from tb/models
+$(scan_dir)/cells.v: tools/checks.mk
+	@test -n "$(scan_libs)" || { echo "FAIL scan: no Liberty files under $(FLOW_HOME)"; exit 1; }
+	mkdir -p $(@D)
+	gatesyn models $(addprefix --lib ,$(scan_libs)) -o $@ > $(scan_dir)/cells.log 2>&1 || { cat $(scan_dir)/cells.log; exit 1; }
+
+# netlist of a level's database: $(call scan_netlist,LEVEL)
+scan_netlist = $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/tests/scan/write_netlist.tcl RUN_LOG_NAME_STEM=scan_netlist \
+	ODB_FILE=$(CURDIR)/$< NETLIST_FILE=$(CURDIR)/$@) > $(@:.v=.log) 2>&1 || { tail -20 $(@:.v=.log); exit 1; }
+
+$(scan_dir)/mdet_tile.v: $(tile_results)/3_place.odb tests/scan/write_netlist.tcl
+	mkdir -p $(@D)
+	$(call scan_netlist,tile)
+
+$(scan_dir)/mdet_top.v: $(top_results)/3_place.odb tests/scan/write_netlist.tcl
+	mkdir -p $(@D)
+	$(call scan_netlist,top)
+
+# trace and shift of one netlist: $(call scan_check,NAME,TOP,NETLIST,MODELS,OPTIONS)
+scan_check = \
+	work=$(scan_dir)/$(1); rm -rf $$work; mkdir -p $$work; start=$$(date +%s); \
+	python3 $(scan_script) trace --top $(2) --netlist $(3) $(addprefix --model ,$(4)) $(5) \
+		--testbench $$work/scan_shift_tb.sv --files $$work/files.f > $$work/trace.log 2>&1; \
+	traced=$$?; \
+	grep -E '^(FAIL|TRACE|plain|tile chain)' $$work/trace.log; \
+	middle=$$(date +%s); shifted=1; \
+	if [ -s $$work/files.f ]; then \
+		timeout $(SCAN_TIMEOUT) poppy sim -f $$work/files.f --top scan_shift_tb --seed $(CHECKS_SEED) --timescale 1ns/1ps \
+			--threads 4 --build-threads 4 > $$work/sim.log 2>&1; \
+		shifted=$$?; \
+		grep -E '^(PASS|FAIL|SHIFT|chain [0-9]+: cycle)' $$work/sim.log || tail -20 $$work/sim.log; \
+		grep -q '^SHIFT PASS' $$work/sim.log || shifted=1; \
+	fi; \
+	times="trace $$(( middle - start )) s, shift $$(( $$(date +%s) - middle )) s"; \
+	if [ $$traced -ne 0 ] || [ $$shifted -ne 0 ]; then \
+		echo "FAIL scan $(1): trace exit $$traced, shift exit $$shifted ($$times), see $$work"; exit 1; \
+	fi; \
+	echo "PASS scan $(1) ($$times)"
+
+.PHONY: scan scan-tile scan-top scan-selftest
+scan: scan-tile scan-top
+
+scan-tile: $(scan_dir)/cells.v $(TILE_SCAN_NETLIST)
+	@$(call scan_check,tile,mdet_tile,$(TILE_SCAN_NETLIST),$(scan_tile_models))
+
+scan-top: $(scan_dir)/cells.v $(TILE_SCAN_NETLIST) $(TOP_SCAN_NETLIST)
+	@$(call scan_check,top,mdet_top,$(TOP_SCAN_NETLIST),$(scan_top_models),--tile-netlist $(TILE_SCAN_NETLIST))
+
+# The check must pass a tile copy whose scan ports are gated by scan_en, as the top's are, and fail a tile copy in which
+# one shift input skips a flop (found by the trace) or one scan enable is tied low (found by the shift).
+selftest_dir := $(scan_dir)/selftest
+
+# one case: $(call scan_case,NAME,TOP,NETLIST,MODELS,OPTIONS,FAILURE), where an empty FAILURE expects a pass
+scan_case = \
+	( $(call scan_check,selftest/$(1),$(2),$(3),$(4),$(5)) ) > $(selftest_dir)/$(1).log 2>&1; status=$$?; \
+	if [ -z '$(6)' ] && [ $$status -eq 0 ]; then \
+		echo "PASS scan-selftest $(1): $$(tail -1 $(selftest_dir)/$(1).log)"; \
+	elif [ -n '$(6)' ] && [ $$status -ne 0 ] && grep -q '$(6)' $(selftest_dir)/$(1).log; then \
+		echo "PASS scan-selftest $(1): $$(grep -m1 '$(6)' $(selftest_dir)/$(1).log)"; \
+	else \
+		cat $(selftest_dir)/$(1).log; echo "FAIL scan-selftest $(1): exit $$status"; exit 1; \
+	fi
+
+scan-selftest: $(scan_dir)/cells.v $(TILE_SCAN_NETLIST)
+	@rm -rf $(selftest_dir)
+	@mkdir -p $(selftest_dir)
+	@for change in gate si se; do \
+		python3 $(scan_script) copy --change $$change --netlist $(TILE_SCAN_NETLIST) \
+			$(addprefix --model ,$(scan_tile_models)) --out $(selftest_dir)/tile_$$change.v || exit 1; \
+	done
+	@$(call scan_case,tile_gate,mdet_tile,$(selftest_dir)/tile_gate.v,$(scan_tile_models))
+	@$(call scan_case,tile_si,mdet_tile,$(selftest_dir)/tile_si.v,$(scan_tile_models),,^FAIL 1 scan flops on no chain)
+	@$(call scan_case,tile_se,mdet_tile,$(selftest_dir)/tile_se.v,$(scan_tile_models),,^FAIL chain 1:)

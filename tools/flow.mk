@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 PNR_EXE ?= /usr/local/bin/laypnr
-PNR_THREADS ?= 4
+PNR_THREADS ?= 8
 
 tile_results := build/tile/results/asap7/mdet_tile/base
 top_results := build/top/results/asap7/mdet_top/base
@@ -29,14 +29,15 @@ tile_floorplan_scripts := $(addprefix flow/scripts/,tile_pins.tcl scan_swap.tcl 
 tile_place_scripts := $(addprefix flow/scripts/,scan_stitch.tcl place_report.tcl)
 
 # tile
+# copied only when its content changed, so that an equal netlist keeps the later stages
 $(tile_results)/1_2_yosys.v: build/tile/synth/mdet_tile.v
 	mkdir -p $(@D)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 $(tile_results)/1_2_yosys.sdc: flow/constraints/mdet_tile_func.sdc tools/flow.mk
 	mkdir -p $(@D)
-	printf 'set scan_en_free 1\nsource %s\n' $(CURDIR)/$< > build/tile/flow.sdc
-	cp build/tile/flow.sdc $@
+	printf 'set scan_en_free 1\nsource %s\n# %s\n' $(CURDIR)/$< "$$(sha256sum < $<)" > build/tile/flow.sdc
+	cmp -s build/tile/flow.sdc $@ || cp build/tile/flow.sdc $@
 
 $(tile_results)/1_synth.odb: $(tile_results)/1_2_yosys.v $(tile_results)/1_2_yosys.sdc
 	$(call orfs,tile,do-1_synth)
@@ -67,16 +68,17 @@ $(tile_view_files) &: $(tile_results)/3_place.odb flow/scripts/views.tcl flow/co
 top_floorplan_scripts := $(addprefix flow/scripts/,top_plan.tcl top_pins.tcl ports.tcl top_macros.tcl scan_swap.tcl tapcell.tcl top_pdn.tcl)
 top_place_scripts := $(addprefix flow/scripts/,scan_stitch.tcl place_report.tcl)
 
+# copied only when its content changed, so that an equal netlist keeps the later stages
 $(top_results)/1_2_yosys.v: build/top/synth/mdet_top.v
 	mkdir -p $(@D)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 # The top places with scan_en at its mission value: its 33 scan ports share the north edge while the chains
 # spread over the die, so shift paths timed at the mission clock would only stretch buffer chains across it.
 $(top_results)/1_2_yosys.sdc: flow/constraints/mdet_top_func.sdc tools/flow.mk
 	mkdir -p $(@D)
-	printf 'set scan_en_free 0\nsource %s\n' $(CURDIR)/$< > build/top/flow.sdc
-	cp build/top/flow.sdc $@
+	printf 'set scan_en_free 0\nsource %s\n# %s\n' $(CURDIR)/$< "$$(sha256sum < $<)" > build/top/flow.sdc
+	cmp -s build/top/flow.sdc $@ || cp build/top/flow.sdc $@
 
 $(top_results)/1_synth.odb: $(top_results)/1_2_yosys.v $(top_results)/1_2_yosys.sdc $(tile_view_files)
 	$(call orfs,top,do-1_synth)

@@ -6,15 +6,35 @@ json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 TOP_RTL := $(call json_list,design.json)
 TILE_RTL := $(call json_list,designs/mdet_tile.json)
 
+# content stamps
+# A stage depends on the stamp of its inputs, which is rewritten only when their content changes,
+# so that a checkout or a touched file does not redo a stage.
+# $(call stamp,NAME,FILES) is the stamp's path, and its rule is made by $(eval $(call stamp_rule,NAME,FILES)).
+stamp = build/stamps/$(1).sha
+define stamp_rule
+build/stamps/$(1).sha: FORCE
+	@mkdir -p build/stamps
+	@sha256sum $(2) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+.PHONY: FORCE
+FORCE:
+
+tile_synth_inputs := tools/synth.tcl $(TILE_RTL) flow/constraints/mdet_tile_func.sdc
+top_synth_inputs := tools/synth.tcl $(TOP_RTL) flow/constraints/mdet_top_func.sdc
+$(eval $(call stamp_rule,tile_synth,$(tile_synth_inputs)))
+$(eval $(call stamp_rule,top_synth,$(top_synth_inputs)))
+
 # synthesis at the slow corner
-build/tile/synth/mdet_tile.v: tools/synth.tcl $(TILE_RTL) flow/constraints/mdet_tile_func.sdc
+build/tile/synth/mdet_tile.v: $(call stamp,tile_synth)
 	rm -rf build/tile/synth
 	mkdir -p build/tile/synth
 	gatesyn tools/synth.tcl tile mdet_tile build/tile/synth flow/constraints/mdet_tile_func.sdc $(TILE_RTL) > build/tile/synth/synth.log 2>&1 || { tail -20 build/tile/synth/synth.log; exit 1; }
 	grep "FLOW-040" build/tile/synth/synth.log
 	cat build/tile/synth/units.txt
 
-build/top/synth/mdet_top.v: tools/synth.tcl $(TOP_RTL) flow/constraints/mdet_top_func.sdc
+build/top/synth/mdet_top.v: $(call stamp,top_synth)
 	rm -rf build/top/synth
 	mkdir -p build/top/synth
 	gatesyn tools/synth.tcl top mdet_top build/top/synth flow/constraints/mdet_top_func.sdc $(TOP_RTL) > build/top/synth/synth.log 2>&1 || { tail -20 build/top/synth/synth.log; exit 1; }
