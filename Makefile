@@ -47,5 +47,5 @@ build/pictures/%_placed.png: $$($$*_results)/3_place.odb flow/scripts/pictures.t
 	done
 
 # CI runs the placement of both levels and holds it to the floorplan, scan and constraint targets.
-CI_FLOW_STEPS = latency fourstate place-tile views-tile place-top check-floorplan early-tile early-top
+CI_FLOW_STEPS = latency fourstate place-tile views-tile place-top check-floorplan scan scan-selftest early-tile early-top
 CI_EARLY_STEPS =

@@ -157,13 +157,13 @@ Pins
 ==========  ===============================================  ===============================
 Edge        Pins, in order                                   Stretch
 ==========  ===============================================  ===============================
-west        ``sym_valid``, ``sym_ready``, ``sym_data[0]``    north of the SRAM stack, from
-            to ``sym_data[55]``, north to south              y = 369.52 down to 261.16
+west        ``sym_data[0]`` to ``sym_data[55]``,             north of the SRAM stack, from
+            ``sym_valid``, ``sym_ready``, north to south     y = 369.52 down to 261.16
 west        ``chan_valid``, ``chan_ready``,                  south of the SRAM stack, from
             ``chan_data[0]`` to ``chan_data[127]``, north    y = 110.36 down to 2.00
             to south
-east        ``llr_valid``, ``llr_ready``, ``llr_data[0]``    north of the LLR SRAMs
-            to ``llr_data[127]``
+east        ``llr_data[0]`` to ``llr_data[127]``,            north of the LLR SRAMs
+            ``llr_ready``, ``llr_valid``, north to south
 north       ``axil_*``, ``clk_cfg``, ``rst_cfg_n``,          over the west band
             ``scan_en``, ``scan_in[32]``, ``scan_out[32]``
 north       ``scan_in[k]``, ``scan_out[k]`` for k = 0 to 31  over the column of tile k div 2
@@ -173,20 +173,25 @@ north       ``rst_core_n``, ``clk_core``                     over the channel be
 
 The west order above is the published pin order of the symbol and channel
 ports. Pins on the west and east edges are on M4, those on the north edge on
-M5. The core clock and reset enter in the middle of the array, so the
-synchronizers sit midway between the port handshakes that they gate on both
-edges.
+M5. The core clock and reset enter in the middle of the north edge. Each
+handshake pair stands at the end of its group nearest its logic, and the
+synchronizer that gates it sits beside that edge.
 
 Scan
 ~~~~
 
-The six synchronizer flip-flops stay plain, and every other flip-flop becomes a
+The eight synchronizer flip-flops stay plain, and every other flip-flop becomes a
 scan flip-flop. After a first global placement the ``clk_core`` flip-flops are
 ordered along the same serpentine as in the tile and cut into 32 segments of
 about 290. Chain k takes the free segment, in either direction, with the least
 wire from ``scan_in[k]`` to its first flip-flop and from its last flip-flop to
 the chain input of its tile. Chain 32 holds the 125 ``clk_cfg`` flip-flops.
 The longest chain, a segment and a tile chain, has 2,142 flip-flops.
+
+Every top scan port passes through an AND2 with ``scan_en`` beside the port.
+In the mission mode the ports are then quiet, and the case analysis of
+``scan_en`` leaves no path between a scan port and the mission clock, so these
+ports need no timing exception. The gates are kept from repair.
 
 Routing layers
 ~~~~~~~~~~~~~~

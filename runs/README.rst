@@ -22,4 +22,7 @@ Record                      Decision
 ``top-tile-order.rst``      tiles placed in columns of four by index, after the
                             row channels overflowed
 ``placement.rst``           setup repair after detailed placement
+``top-mission-paths.rst``   scan ports gated by ``scan_en``, a reset synchronizer
+                            per port edge, the stall registered at its causes,
+                            a broadcast register per tile column
 ==========================  ==========================================================

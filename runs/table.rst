@@ -17,8 +17,10 @@ top-tile-order, held     top    placement  -625.2    -128,748    -5.1       49,6
 top-tile-order, columns  top    placement  -780.4    -57,784     -7.5       796       not routed  8,541
 placement, repaired      tile   placement  +22.3     0           +3.1       0         not routed  3,107
 placement, repaired      top    placement  -355.0    -7,155      -5.9       246       not routed  8,176
+top-mission-paths        top    placement  +27.5     0           -5.0       42        not routed  8,505
 =======================  =====  =========  ========  ==========  =========  ========  ==========  ==========
 
-The last two rows are the current flow. Their placed utilization is 61.4% in
-the tile and 59.1% in the top (cells, taps and macros over the core), with
-20.0% and 15.9% of the cells in SLVT.
+The tile's ``placement, repaired`` row and the ``top-mission-paths`` row are
+the current flow. Their placed utilization is 61.4% in the tile and 59.3% in
+the top (cells, taps and macros over the core), with 20.0% and 8.4% of the
+cells in SLVT.

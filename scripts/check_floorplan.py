@@ -244,6 +244,13 @@ class Netlist:
     def master_name(self, component):
         return self.design["components"][component]["master"]
 
+    def from_port(self, net, port):
+        """Whether a net carries an input port, through buffers and delay cells."""
+        driver = self.driver(net)
+        while driver and driver[0] != "PIN" and self.master_name(driver[0]).startswith(("BUF", "HB")):
+            driver = self.driver(self.net_of.get((driver[0], "A")))
+        return driver == ("PIN", port)
+
     def clock_port(self, flop):
         net = self.net_of.get((flop, "CLK"))
         for _ in range(64):
@@ -283,6 +290,11 @@ def chain_steps(netlist, net, stop):
                 found.append(("tile", (owner, pin)))
             elif master.startswith(("BUF", "INV", "HB")) and pin == "A":
                 pending.append(netlist.net_of.get((owner, "Y")))
+            elif master.startswith("AND2") and pin in ("A", "B"):
+                # the top's scan ports are gated by scan_en, so that they are quiet in the mission mode
+                other = netlist.net_of.get((owner, "B" if pin == "A" else "A"))
+                if netlist.from_port(other, "scan_en"):
+                    pending.append(netlist.net_of.get((owner, "Y")))
     return found
 
 
@@ -370,7 +382,7 @@ def main():
         def bit(name):
             match = re.search(r"\[(\d+)\]$", name)
             return int(match.group(1)) if match else -1
-        published = (["sym_valid", "sym_ready"] + sorted((n for n in signal_pins if n.startswith("sym_data")), key=bit)
+        published = (sorted((n for n in signal_pins if n.startswith("sym_data")), key=bit) + ["sym_valid", "sym_ready"]
                      + ["chan_valid", "chan_ready"] + sorted((n for n in signal_pins if n.startswith("chan_data")), key=bit))
         heights = [max(shape[2] for shape in signal_pins[name]["shapes"]) for name in published if name in signal_pins]
         ordered = len(heights) == len(published) and all(a > b for a, b in zip(heights, heights[1:]))

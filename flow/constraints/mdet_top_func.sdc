@@ -81,8 +81,9 @@ set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[32]}]
 
 # resets
 # Each reset port is sampled as data by a two-stage synchronizer of its own clock, so it has no clock at the port.
-# The delay bound keeps the wire to the first stage short, and a hold check has no meaning for an asynchronous edge.
-set_max_delay -ignore_clock_latency [expr {0.5 * $core_period}] -from [get_ports rst_core_n]
+# The delay bound keeps the wire to each first stage within a core cycle, and a hold check has no meaning for an asynchronous edge.
+# The core reset feeds a synchronizer beside each port edge, so its wire reaches half the die, and the cfg reset gets half its own period.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency [expr {0.5 * $cfg_period}] -from [get_ports rst_cfg_n]
 set_false_path -hold -from [get_ports rst_cfg_n]

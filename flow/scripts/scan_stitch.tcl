@@ -106,6 +106,24 @@ proc flop_output {inst} {
   return $net
 }
 
+# AND of a chain net with scan_en, placed at a port
+# The top's scan ports pass through such a gate, so that they are quiet in the mission mode and its
+# case analysis of scan_en leaves no path between a scan port and the mission clock.
+proc scan_gate {name net port} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+  set gate [odb::dbInst_create $block $master $name]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  set output [odb::dbNet_create $block "${name}_out"]
+  [$gate findITerm Y] connect $output
+  lassign [box_centre [[$block findBTerm $port] getBBox]] x y
+  $gate setLocation $x [expr {$y - 5 * [$block getDbUnitsPerMicron]}]
+  $gate setPlacementStatus PLACED
+  $gate setDoNotTouch 1
+  return $output
+}
+
 # chain the flops from an input net and return the net that the last one drives
 proc stitch {flops from} {
   foreach flop $flops {
@@ -192,17 +210,19 @@ if {![dict size $tiles]} {
     }
     lassign $best index part
     lappend taken $index
-    set last [stitch $part [port_net "scan_in\[$chain\]"]]
+    set first [scan_gate scan_in_gate_$chain [port_net "scan_in\[$chain\]"] "scan_in\[$chain\]"]
+    set last [stitch $part $first]
     drive_from [$tile findITerm "scan_in\[$tile_chain\]"] $last
     set tile_out [$tile findITerm "scan_out\[$tile_chain\]"]
     if {[$tile_out getNet] eq "NULL"} {
       $tile_out connect [odb::dbNet_create $block "[$tile getName]__scan_out_$tile_chain"]
     }
-    drive_from [$block findBTerm "scan_out\[$chain\]"] [$tile_out getNet]
+    drive_from [$block findBTerm "scan_out\[$chain\]"] [scan_gate scan_out_gate_$chain [$tile_out getNet] "scan_out\[$chain\]"]
     lappend lengths [llength $part]
   }
-  set last [stitch [serpentine [dict get $domains clk_cfg]] [port_net "scan_in\[$core_chains\]"]]
-  drive_from [$block findBTerm "scan_out\[$core_chains\]"] $last
+  set first [scan_gate scan_in_gate_$core_chains [port_net "scan_in\[$core_chains\]"] "scan_in\[$core_chains\]"]
+  set last [stitch [serpentine [dict get $domains clk_cfg]] $first]
+  drive_from [$block findBTerm "scan_out\[$core_chains\]"] [scan_gate scan_out_gate_$core_chains $last "scan_out\[$core_chains\]"]
   lappend lengths [llength [dict get $domains clk_cfg]]
 }
 

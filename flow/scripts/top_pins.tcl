@@ -4,13 +4,14 @@ source [file join [file dirname [info script]] top_plan.tcl]
 set pin_margin 2.0
 
 # west edge, north to south: symbols above the SRAM stack, channel updates below it
-set symbols [concat [ports_matching sym_valid] [ports_matching sym_ready] [ports_matching sym_data*]]
+# Each handshake pair stands at the end of its group that is nearest the SRAM stack and its logic.
+set symbols [concat [ports_matching sym_data*] [ports_matching sym_valid] [ports_matching sym_ready]]
 set channel_updates [concat [ports_matching chan_valid] [ports_matching chan_ready] [ports_matching chan_data*]]
 spread $symbols M4 west [expr {$die_y1 - $pin_margin}] [expr {$west_stack_y1 + $sram_gap}]
 spread $channel_updates M4 west [expr {$west_stack_y0 - $sram_gap}] [expr {$die_y0 + $pin_margin}]
 
 # east edge, north of the LLR SRAMs
-set llrs [concat [ports_matching llr_valid] [ports_matching llr_ready] [ports_matching llr_data*]]
+set llrs [concat [ports_matching llr_data*] [ports_matching llr_ready] [ports_matching llr_valid]]
 spread $llrs M4 east [expr {$die_y1 - $pin_margin}] [expr {$east_stack_y1 + $sram_gap}]
 
 # north edge over the west band: registers, the register clock and reset, and the clk_cfg chain
@@ -41,7 +42,6 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # The core clock and reset enter over the channel between columns 1 and 2, at the middle of the array.
-# The reset synchronizer then sits midway between the port handshakes that it gates on the west and east edges.
 set clock_x [expr {[lindex $column_x 2] - $channel / 2.0}]
 spread [concat [ports_matching rst_core_n] [ports_matching clk_core]] M5 north [expr {$clock_x - 1.0}] [expr {$clock_x + 1.0}]
 

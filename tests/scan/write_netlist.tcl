@@ -1,0 +1,8 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+read_db $::env(ODB_FILE)
+
+# taps, fill and decap have no simulation model
+write_verilog -remove_cells [find_physical_only_masters] $::env(NETLIST_FILE)
+exit

@@ -9,11 +9,11 @@ pair-metric tile `mdet_tile`, with two metric lanes per tile (`LANES = 2`).
 
 ![Top level as placed: the 4 x 4 tile array with its spine, the west SRAM stack, the LLR SRAMs and the south-east keep-out](doc/images/top_placed.png)
 
-**Status: not signed off.** Both levels are placed at full size. The tile
-meets the clock on the placement; the top misses it on the broadcast, port and
-scan paths. Clock trees, routing, GDS and a whole sign-off run have not been
-done. The figures below come from commit `755878a` (run P1 in `runs/`) unless
-stated.
+**Status: not signed off.** Both levels are placed at full size and meet the
+clock on the placement, with ideal clocks and estimated wires. Clock trees,
+routing, GDS and a whole sign-off run have not been done. The tile's figures
+come from run `placement, repaired` (commit `755878a`) and the top's from run
+`top-mission-paths` (commit `5bc35b1`), both in `runs/`, unless stated.
 
 ## Targets and results
 
@@ -25,15 +25,16 @@ stated.
 | Mutants caught | 85% overall, 70% control | 93.3%, 95% | sign-off `mutants` |
 | Line and branch coverage | 90% | 99.8%, 99.0% (not yet in CI) | bench coverage run, `8facb8e` |
 | Control outputs known after reset | no X | none | four-state check |
-| Tile setup slack, slow corner | >= 0 | +22.3 ps placed, ideal clocks | P1 |
-| Top setup slack, slow corner | >= 0 | -339.6 ps placed (mission paths -188 ps) | P1, open |
-| Hold slack, fast corner | >= 0 | tile +3.1 ps, top -6.2 ps, before the tree | P1, open |
-| SLVT share | at most 25% | tile 20.0%, top 16.3%, whole 19.5% | P1 |
-| Tile utilization | 68% | 61.4% | P1 |
+| Tile setup slack, slow corner | >= 0 | +22.3 ps placed, ideal clocks | placement, repaired |
+| Top setup slack, slow corner | >= 0 | +27.5 ps placed, ideal clocks | top-mission-paths |
+| Hold slack, fast corner | >= 0 | tile +3.1 ps, top -5.0 ps, before the tree and hold repair | same runs, open |
+| SLVT share | at most 25% | tile 20.0%, top 8.4%, whole 18.3% | same runs |
+| Tile utilization | 68% | 61.4% | placement, repaired |
+| Scan chains | shift through every chain | 2 tile and 33 top chains pass on the placed netlists | scan check, `doc/verification.rst` |
 | Channels between tiles | at most 12 um, plain | 9.97 to 10.02 um, no logic | floorplan check |
 | Keep-out, south-east | no cells, no M1-M4 routing | empty, blockages present | floorplan check |
 | Outline | 1.25 : 1 | 464.40 x 371.52 um | floorplan |
-| Cells as placed | about 320,000 | 394,573 (16 x 21,065 + 57,533) | P1 |
+| Cells as placed | about 320,000 | 394,866 (16 x 21,065 + 57,826) | same runs |
 | Clock skew | 120 ps | not measured, no tree | open |
 | Hold buffers | under 7% of cell area | not measured, no hold repair | open |
 | Static IR drop | 0.6% tile, 2.4% top | not analysed | open |
@@ -49,10 +50,10 @@ the lane count stays at two and the planned size is corrected to about
 
 | Folder | Content |
 |---|---|
-| `doc/` | Specification, interface specification, floorplan, design review |
+| `doc/` | Specification, interface specification, floorplan, design review, verification |
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | Bit-exact Python reference model and its tests |
-| `tb/`, `tests/` | Top-level testbench, its cases and their generator, latency and four-state harnesses |
+| `tb/`, `tests/` | Top-level testbench, its cases and their generator, latency, four-state and scan-shift checks |
 | `flow/` | Constraints by mode, flow settings and scripts of both levels |
 | `scripts/` | Floorplan and scan check |
 | `signoff/` | Sign-off configuration of both levels, locked limits, open items (`pending`) |
@@ -63,7 +64,8 @@ the lane count stays at two and the planned size is corrected to about
 
 The test command is `make ci`. It runs the sign-off command's source checks
 (lock, design, bench, mutants) at both levels, synthesis, the latency and
-four-state checks, placement of both levels, the floorplan check, the early
+four-state checks, placement of both levels, the floorplan check, the scan
+shift through every chain of the placed netlists with its self-test, the early
 sign-off checks on the placed DEFs and equivalence of the synthesized netlists
 with the RTL, and ends with `N passed, N failed`.
 
@@ -75,8 +77,7 @@ files.
 
 ## Open items
 
-Open items stand in `signoff/pending`. The main ones: the top's setup slack on
-the broadcast, stall and port paths (record in `runs/placement.rst`), the
-clock trees, routing, GDS, views, a whole sign-off run, flat timing across the
-levels, and equivalence of the placed netlists, which is run on the
-synthesized netlists only.
+Open items stand in `signoff/pending`. The main ones: the clock trees,
+routing, GDS, views from the routed tile, a whole sign-off run, flat timing
+across the levels, power and IR drop, and equivalence of the placed netlists,
+which is run on the synthesized netlists only.
