@@ -46,6 +46,16 @@ build/pictures/%_placed.png: $$($$*_results)/3_place.odb flow/scripts/pictures.t
 		openroad -gui -no_splash -exit flow/scripts/pictures.tcl > build/pictures/$*_$$stage.log 2>&1 || exit 1; \
 	done
 
+# the routed tile, for the floorplan document
+build/pictures/tile_routed.png: build/tile/final.def flow/scripts/pictures.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LEVEL=tile STAGE=routed PICTURES=$(CURDIR)/$(@D) DEF_FILE=$(CURDIR)/$< \
+		LEF_FILES="$(platform_lef)/asap7_tech_1x_201209.lef $(tile_lefs)" MAX_ROUTING_LAYER=M6 \
+		openroad -gui -no_splash -exit flow/scripts/pictures.tcl > build/pictures/tile_routed.log 2>&1
+
+doc/images/tile_routed.png: build/pictures/tile_routed.png
+	cp $< $@
+
 # CI runs the placement of both levels and holds it to the floorplan, scan and constraint targets.
 CI_FLOW_STEPS = latency fourstate place-tile views-tile place-top check-floorplan scan scan-selftest early-tile early-top
 CI_EARLY_STEPS =

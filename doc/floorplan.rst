@@ -71,6 +71,49 @@ west to east, and cut into two chains of equal length (1,854 flip-flops each).
 Chain 0 holds the west half and chain 1 the east half. The clock gates keep
 their test enable on ``scan_en``.
 
+Clock tree and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tile has its own tree from the ``clk_core`` pin, and its 41 clock gates are
+part of the register tree. The tree's skew is bounded at 30 ps, because the
+registers on port paths must lie within 5% of the period (37 ps) of the mean
+arrival, against which every port budget counts. Clock wires are estimated as
+M5, where the tree is routed, instead of the platform's default, which is about
+three times as resistive. Once the tree is built, the mode's constraints are
+read again, so that the port budgets count from the registers' mean arrival,
+and setup and hold are repaired.
+
+Hold repair aims at 10 ps. Detailed routing takes about 4 ps of that away at
+the fast corner, and the rest covers hold inside the tile, which reads 4 to
+6 ps worse in flat timing than in the tile alone.
+
+The insertion delay is the mean arrival of ``clk_core`` at the registers,
+midway between early and late. The top's tree drives each tile's clock pin
+early by this amount, which the routed build writes to
+``build/tile/clock_tree_routed.txt``.
+
+======================  ============  ============
+Routed clock tree       Slow (SS)     Fast (FF)
+======================  ============  ============
+Insertion delay (ps)    180.2         99.6
+Earliest register (ps)  156.2         85.3
+Latest register (ps)    205.3         113.2
+======================  ============  ============
+
+The earliest and latest arrivals carry the 5% derates of the constraints, so
+their difference is wider than the tree's own skew of 14.4 ps.
+
+Signals route on M2 to M6 and the clock on M4 to M6. The rows are filled with
+filler and decap cells before detailed routing, so that the router sees their
+first-metal shapes.
+
+.. figure:: images/tile_routed.png
+   :width: 60%
+
+   The routed tile (run tile-route, hold margin 10 ps): the clock tree and the
+   supply straps on M4 to M6, with the signal wires and cells hidden. The
+   clock enters at the arrow on the south edge.
+
 Top
 ---
 
@@ -231,7 +274,8 @@ tile's clock pin early by the tile's insertion delay, so that registers of both
 levels meet within the 120 ps skew of the requirements. The SRAM clock pins
 hang on the register tree. ``clk_cfg`` enters over the west band and clocks the
 register file alone, balanced to ``clk_core`` at the crossing registers within
-30 ps. The trees are not built yet, and the placed figures are on ideal clocks.
+30 ps. The tile's tree is built as described above. The top's trees are not
+built yet, and the top's placed figures are on ideal clocks.
 
 Checks
 ------

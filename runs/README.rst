@@ -11,7 +11,10 @@ ideal clocks, and hold is at the fast corner. Both come from
 ``build/LEVEL/reports/asap7/mdet_LEVEL/base/placed.txt``. Overflow is the
 global router's total on the placed level (``make congestion-tile`` and
 ``make congestion-top``), area is the placed cell area without taps, and DRC
-counts the router's markers, which exist only once a level is routed.
+counts the router's markers, which exist only once a level is routed. A routed
+level's slack is sign-off's, with extracted parasitics and propagated clocks,
+and the flow's own figures stand in
+``build/LEVEL/reports/asap7/mdet_LEVEL/base/routed.txt``.
 
 ==========================  ==========================================================
 Record                      Decision
@@ -25,4 +28,6 @@ Record                      Decision
 ``top-mission-paths.rst``   scan ports gated by ``scan_en``, a reset synchronizer
                             per port edge, the stall registered at its causes,
                             a broadcast register per tile column
+``tile-route.rst``          tile routed to GDS and signed off, hold repair aimed at
+                            10 ps
 ==========================  ==========================================================

@@ -18,9 +18,27 @@ top-tile-order, columns  top    placement  -780.4    -57,784     -7.5       796 
 placement, repaired      tile   placement  +22.3     0           +3.1       0         not routed  3,107
 placement, repaired      top    placement  -355.0    -7,155      -5.9       246       not routed  8,176
 top-mission-paths        top    placement  +27.5     0           -5.0       42        not routed  8,505
+tile-route, margin 6     tile   GDS        +17.1     0           +2.8       0         0           3,258
+tile-route, margin 10    tile   GDS        +17.6     0           +7.8       0         0           3,290
+tile-route, margin 6     +8.2      22,617    64.3%        15.7%  1,327         103.4 (3.2%)
+tile-route, margin 10    +21.5     23,009    65.0%        15.0%  1,719         134.7 (4.1%)
+=======
+tile-route, margin 6     tile   GDS        +17.1     0           +2.8       0         0           3,258
+tile-route, margin 10    tile   GDS        +17.6     0           +7.8       0         0           3,290
 =======================  =====  =========  ========  ==========  =========  ========  ==========  ==========
 
-The tile's ``placement, repaired`` row and the ``top-mission-paths`` row are
-the current flow. Their placed utilization is 61.4% in the tile and 59.3% in
-the top (cells, taps and macros over the core), with 20.0% and 8.4% of the
-cells in SLVT.
+The current flow is the row ``top-mission-paths`` of the top and the row
+``tile-route, margin 10`` of the tile. The top's placed utilization is 59.3%
+(cells, taps and macros over the core), with 8.4% of the cells in SLVT.
+
+The routed rows give sign-off's slack on extracted parasitics, the worst over
+both modes, and the global router's overflow before detailed routing. Their
+further figures:
+
+=======================  ========  ========  ===========  =====  ============  ================
+Run                      Hold SS   Cells     Utilization  SLVT   Hold buffers  Hold buffer area
+                         (ps)                                                  (um2)
+=======================  ========  ========  ===========  =====  ============  ================
+tile-route, margin 6     +8.2      22,617    64.3%        15.7%  1,327         103.4 (3.2%)
+tile-route, margin 10    +21.5     23,009    65.0%        15.0%  1,719         134.7 (4.1%)
+=======================  ========  ========  ===========  =====  ============  ================

@@ -28,7 +28,7 @@ fourstate:
 	fi
 
 # scan shift through every chain of the layout netlists
-# The netlists default to the placed databases, and the routed ones can be named instead.
+# The netlists are written from the final routed databases.
 scan_dir := $(CHECKS_DIR)/scan
 TILE_SCAN_NETLIST ?= $(scan_dir)/mdet_tile.v
 TOP_SCAN_NETLIST ?= $(scan_dir)/mdet_top.v
@@ -49,11 +49,11 @@ $(scan_dir)/cells.v: tools/checks.mk
 scan_netlist = $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/tests/scan/write_netlist.tcl RUN_LOG_NAME_STEM=scan_netlist \
 	ODB_FILE=$(CURDIR)/$< NETLIST_FILE=$(CURDIR)/$@) > $(@:.v=.log) 2>&1 || { tail -20 $(@:.v=.log); exit 1; }
 
-$(scan_dir)/mdet_tile.v: $(tile_results)/3_place.odb tests/scan/write_netlist.tcl
+$(scan_dir)/mdet_tile.v: $(tile_results)/6_final.odb tests/scan/write_netlist.tcl
 	mkdir -p $(@D)
 	$(call scan_netlist,tile)
 
-$(scan_dir)/mdet_top.v: $(top_results)/3_place.odb tests/scan/write_netlist.tcl
+$(scan_dir)/mdet_top.v: $(top_results)/6_final.odb tests/scan/write_netlist.tcl
 	mkdir -p $(@D)
 	$(call scan_netlist,top)
 

@@ -50,19 +50,44 @@ $(tile_results)/3_place.odb: $(tile_results)/2_floorplan.odb $(tile_place_script
 	$(call orfs,tile,do-place)
 	$(call to_def,tile,3_place)
 
+# clock tree, with repair against the built tree
+tile_cts_scripts := $(addprefix flow/scripts/,clock_wires.tcl cts_repair.tcl clock_report.tcl)
+
+$(tile_results)/4_cts.odb: $(tile_results)/3_place.odb flow/tile/config.mk $(tile_cts_scripts)
+	$(call orfs,tile,do-cts)
+
+# global route, with repair on its wires
+$(tile_results)/5_1_grt.odb: $(tile_results)/4_cts.odb
+	$(call orfs,tile,do-5_1_grt)
+
+# detailed route on M2 to M6, after the rows are filled
+$(tile_results)/5_2_route.odb: $(tile_results)/5_1_grt.odb flow/scripts/fill_rows.tcl
+	$(call orfs,tile,do-5_2_route)
+
+# final database, extraction and the routed figures
+$(tile_results)/6_final.odb: $(tile_results)/5_2_route.odb flow/scripts/route_report.tcl flow/scripts/clock_report.tcl
+	$(call orfs,tile,do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
+
+# layout for sign-off
+build/tile/final.def build/tile/final.gds &: $(tile_results)/6_final.odb flow/scripts/gds_without_dates.py
+	$(call orfs,tile,do-gds)
+	cp $(tile_results)/6_final.def build/tile/final.def
+	klayout -zz -rd source=$(tile_results)/6_final.gds -rd target=build/tile/final.gds -r flow/scripts/gds_without_dates.py
+
 $(tile_results)/congestion.txt: $(tile_results)/3_place.odb flow/scripts/congestion.tcl
 	$(call orfs_run,tile,congestion.tcl,congestion)
 	grep -A12 GRT-0096 build/tile/logs/asap7/mdet_tile/base/congestion.log > $@
 
-# Each corner's view is written in a session of its own, from the SDC without the clock's driving cell.
+# Each corner's view is written in a session of its own, from the routed tree and the SDC without the clock's
+# driving cell.
 tile_views := build/tile/views
 tile_view_files := $(tile_views)/mdet_tile.lef $(addprefix $(tile_views)/mdet_tile_,SS.lib TT.lib FF.lib)
 
-$(tile_view_files) &: $(tile_results)/3_place.odb flow/scripts/views.tcl flow/constraints/mdet_tile_func.sdc
+$(tile_view_files) &: $(tile_results)/6_final.odb flow/scripts/views.tcl flow/constraints/mdet_tile_func.sdc
 	mkdir -p $(tile_views)
-	printf 'set writing_views 1\nsource %s\n' $(CURDIR)/flow/constraints/mdet_tile_func.sdc > build/tile/views.sdc
+	printf 'set writing_views 1\nset clock_tree_built 1\nsource %s\n' $(CURDIR)/flow/constraints/mdet_tile_func.sdc > build/tile/views.sdc
 	$(foreach corner,slow typical fast,$(call orfs_run,tile,views.tcl,views_$(corner),CORNERS=$(corner) \
-		VIEWS_SOURCE=3_place VIEWS_SDC=$(CURDIR)/build/tile/views.sdc VIEWS_DIR=$(CURDIR)/$(tile_views)) &&) true
+		VIEWS_SOURCE=6_final VIEWS_SDC=$(CURDIR)/build/tile/views.sdc VIEWS_DIR=$(CURDIR)/$(tile_views)) &&) true
 
 # top
 top_floorplan_scripts := $(addprefix flow/scripts/,top_plan.tcl top_pins.tcl ports.tcl top_macros.tcl scan_swap.tcl tapcell.tcl top_pdn.tcl)
@@ -91,17 +116,68 @@ $(top_results)/3_place.odb: $(top_results)/2_floorplan.odb $(top_place_scripts)
 	$(call orfs,top,do-place)
 	$(call to_def,top,3_place)
 
+# clock tree, with each tile's clock pin driven early by the tile's insertion delay
+top_cts_scripts := $(addprefix flow/scripts/,clock_wires.tcl cts_repair.tcl clock_report.tcl)
+
+$(top_results)/4_cts.odb: $(top_results)/3_place.odb flow/top/config.mk $(top_cts_scripts)
+	$(call orfs,top,do-cts)
+
+$(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb
+	$(call orfs,top,do-5_1_grt)
+
+# detailed route on M2 to M7
+$(top_results)/5_2_route.odb: $(top_results)/5_1_grt.odb flow/scripts/fill_rows.tcl
+	$(call orfs,top,do-5_2_route)
+
+$(top_results)/6_final.odb: $(top_results)/5_2_route.odb flow/scripts/route_report.tcl flow/scripts/clock_report.tcl \
+		flow/scripts/supply_layers_rc.tcl
+	$(call orfs,top,do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
+
+# layout for sign-off, merged with the tile's GDS
+build/top/final.def build/top/final.gds &: $(top_results)/6_final.odb build/tile/final.gds flow/scripts/gds_without_dates.py
+	$(call orfs,top,do-gds)
+	cp $(top_results)/6_final.def build/top/final.def
+	klayout -zz -rd source=$(top_results)/6_final.gds -rd target=build/top/final.gds -r flow/scripts/gds_without_dates.py
+
 $(top_results)/congestion.txt: $(top_results)/3_place.odb flow/scripts/congestion.tcl
 	$(call orfs_run,top,congestion.tcl,congestion)
 	grep -A13 GRT-0096 build/top/logs/asap7/mdet_top/base/congestion.log > $@
 
-.PHONY: floorplan-tile place-tile views-tile congestion-tile
+.PHONY: floorplan-tile place-tile cts-tile grt-tile route-tile final-tile views-tile congestion-tile
 floorplan-tile: $(tile_results)/2_floorplan.odb
 place-tile: $(tile_results)/3_place.odb
+cts-tile: $(tile_results)/4_cts.odb
+grt-tile: $(tile_results)/5_1_grt.odb
+route-tile: $(tile_results)/5_2_route.odb
+final-tile: build/tile/final.def build/tile/final.gds
 views-tile: $(tile_view_files)
 congestion-tile: $(tile_results)/congestion.txt
 
-.PHONY: floorplan-top place-top congestion-top
+.PHONY: floorplan-top place-top cts-top grt-top route-top final-top congestion-top
 floorplan-top: $(top_results)/2_floorplan.odb
 place-top: $(top_results)/3_place.odb
+cts-top: $(top_results)/4_cts.odb
+grt-top: $(top_results)/5_1_grt.odb
+route-top: $(top_results)/5_2_route.odb
+final-top: build/top/final.def build/top/final.gds
 congestion-top: $(top_results)/congestion.txt
+
+# flat timing of the routed top with the sixteen tiles' netlists and parasitics, one mode and corner a session
+# OpenSTA reads the hierarchy from the netlists, which the layout tool's read_spef -path does not take.
+flat_dir := build/flat
+flat_runs := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner)))
+
+$(flat_dir)/%.txt: $(top_results)/6_final.odb $(tile_results)/6_final.odb flow/scripts/flat_timing.tcl \
+		flow/constraints/mdet_top_func.sdc flow/constraints/mdet_top_shift.sdc
+	mkdir -p $(@D)
+	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(CURDIR)/$@ \
+	MODE_SDC_FILE=$(CURDIR)/flow/constraints/mdet_top_$$mode.sdc \
+	TOP_NETLIST=$(CURDIR)/$(top_results)/6_final.v TOP_SPEF=$(CURDIR)/$(top_results)/6_final.spef \
+	TILE_NETLIST=$(CURDIR)/$(tile_results)/6_final.v TILE_SPEF=$(CURDIR)/$(tile_results)/6_final.spef \
+	sta -no_init -no_splash -exit -threads 4 flow/scripts/flat_timing.tcl > $(flat_dir)/$*.log 2>&1 \
+		|| { grep -E 'FLAT FAIL|Error' $(flat_dir)/$*.log; tail -5 $(flat_dir)/$*.log; rm -f $@; exit 1; }
+	cat $@
+
+.PHONY: flat-timing
+flat-timing: $(addprefix $(flat_dir)/,$(addsuffix .txt,$(flat_runs)))

@@ -18,7 +18,19 @@ gui::set_display_controls "Rows/*" visible false
 if {$::env(STAGE) eq "placed"} {
   gui::set_display_controls "Nets/*" visible false
 }
-save_image -area $area -width 1200 $name.png
+
+# routed: the clock tree and the supply straps on M4 and above
+# The signal wires and the cells would fill the picture, and a PNG of them takes over a megabyte.
+if {$::env(STAGE) eq "routed"} {
+  gui::set_display_controls "Instances/*" visible false
+  gui::set_display_controls "Nets/Signal" visible false
+  foreach layer {M1 V1 M2 V2 M3 V3} {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
+  save_image -area $area -width 800 $name.png
+} else {
+  save_image -area $area -width 1200 $name.png
+}
 
 # global-route congestion of the placed design
 if {$::env(STAGE) eq "placed"} {

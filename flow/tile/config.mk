@@ -32,3 +32,27 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 2
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/place_report.tcl
+
+# clock tree
+# The tree is built on its own from the clk_core pin, with the clock gates as part of the register tree. Its skew
+# is bounded, routing reserve included, because registers on port paths must stay within 5% of the period (37 ps)
+# of the mean arrival, and the tree builder would otherwise spend skew on timing.
+export PRE_CTS_TCL = $(PROJECT)/flow/scripts/clock_wires.tcl
+export CTS_ARGS = -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT)/flow/scripts/tile_cts.tcl
+export MODE_SDC = $(PROJECT)/build/tile/flow.sdc
+export CLOCK_TREE_REPORT = $(PROJECT)/build/tile/clock_tree.txt
+
+# repair after the tree and after global routing
+# Hold inside the tile reads 4 to 6 ps worse in flat timing than in the tile alone. Repair aims at 10 ps, because
+# the routed hold at the fast corner comes out about 4 ps under the aim of the last repair.
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+# Fillers and decaps go in before detailed routing, so that the router sees their first-metal shapes.
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT)/flow/scripts/fill_rows.tcl
+
+# final database
+export POST_FINAL_REPORT_TCL = $(PROJECT)/flow/scripts/route_report.tcl
+export ROUTED_CLOCK_REPORT = $(PROJECT)/build/tile/clock_tree_routed.txt
