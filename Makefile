@@ -3,7 +3,11 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 
 .PHONY: all
-all: place-top views-tile
+all: final-top
+
+# The tile's routed netlist is proved equal to its RTL. The top's routed netlist differs from its RTL at the tiles'
+# scan inputs, which its chains drive, and the proof does not yet take them off, so the top's synthesized netlist is proved.
+TILE_NETLIST = build/checks/scan/mdet_tile.v
 
 include tools/synth.mk
 include tools/flow.mk
@@ -46,16 +50,17 @@ build/pictures/%_placed.png: $$($$*_results)/3_place.odb flow/scripts/pictures.t
 		openroad -gui -no_splash -exit flow/scripts/pictures.tcl > build/pictures/$*_$$stage.log 2>&1 || exit 1; \
 	done
 
-# the routed tile, for the floorplan document
-build/pictures/tile_routed.png: build/tile/final.def flow/scripts/pictures.tcl
+# routed levels, for the documents
+build/pictures/%_routed.png: build/%/final.def flow/scripts/pictures.tcl
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen LEVEL=tile STAGE=routed PICTURES=$(CURDIR)/$(@D) DEF_FILE=$(CURDIR)/$< \
-		LEF_FILES="$(platform_lef)/asap7_tech_1x_201209.lef $(tile_lefs)" MAX_ROUTING_LAYER=M6 \
-		openroad -gui -no_splash -exit flow/scripts/pictures.tcl > build/pictures/tile_routed.log 2>&1
+	QT_QPA_PLATFORM=offscreen LEVEL=$* STAGE=routed PICTURES=$(CURDIR)/$(@D) DEF_FILE=$(CURDIR)/$< \
+		LEF_FILES="$(platform_lef)/asap7_tech_1x_201209.lef $($*_lefs)" MAX_ROUTING_LAYER=$(if $(filter tile,$*),M6,M7) \
+		openroad -gui -no_splash -exit flow/scripts/pictures.tcl > build/pictures/$*_routed.log 2>&1
 
-doc/images/tile_routed.png: build/pictures/tile_routed.png
+doc/images/%_routed.png: build/pictures/%_routed.png
 	cp $< $@
 
-# CI runs the placement of both levels and holds it to the floorplan, scan and constraint targets.
-CI_FLOW_STEPS = latency fourstate place-tile views-tile place-top check-floorplan scan scan-selftest early-tile early-top
+# CI runs the flow of both levels to GDS and holds it to the floorplan, scan and constraint targets.
+CI_FLOW_STEPS = latency fourstate place-tile final-tile views-tile place-top check-floorplan final-top scan scan-selftest \
+	early-tile early-top
 CI_EARLY_STEPS =

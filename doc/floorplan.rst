@@ -261,8 +261,11 @@ straps cross the tiles' M6 straps and are joined to them, and the top's M5
 straps cross the SRAMs' M4 rails. The vias from M6 to M7 and from M7 to M8
 have a cut pitch of 0.078 um and those from M8 to M9 of 0.114 um, as the kit's
 deck needs. The static drop is shared as 0.6% in the tile and 2.4% in the top,
-and the supply is fed on the M9 straps in a 50 um grid for each rail. Neither
-drop has been analysed yet.
+and the supply is fed on the M9 straps in a 50 um grid for each rail
+(``power.sources`` in ``signoff/mdet_top.toml``, written by
+``scripts/power_sources.py`` from the placed DEF). The tile's drop is 0.44%.
+The top's first analysis gave 6.58% on VDD, well over its share, and the grid
+below M8 is the next design work on it (``runs/top-route.rst``).
 
 Clocking
 --------
@@ -274,8 +277,15 @@ tile's clock pin early by the tile's insertion delay, so that registers of both
 levels meet within the 120 ps skew of the requirements. The SRAM clock pins
 hang on the register tree. ``clk_cfg`` enters over the west band and clocks the
 register file alone, balanced to ``clk_core`` at the crossing registers within
-30 ps. The tile's tree is built as described above. The top's trees are not
-built yet, and the top's placed figures are on ideal clocks.
+30 ps. The tile's tree is built as described above.
+
+The top's trees are built by the same hooks as the tile's, with the tiles'
+insertion delays taken from their timing views. In the first routed run the
+tile pins came at 281 ps and the top's registers and SRAMs up to 604 ps at
+the slow corner, and flat timing read 164 ps of skew across both levels. The
+SRAM clock pins are on the macro tree rather than the register tree, and
+``clk_cfg`` is not yet balanced to ``clk_core``, which leaves the register
+file's reads of the core counters 13 ps short (``runs/top-route.rst``).
 
 Checks
 ------

@@ -96,8 +96,9 @@ tied low                                           bits on chain 1 alone
 Results
 ~~~~~~~
 
-On the placed netlists of the run ``top-mission-paths`` every chain passes at
-both levels. The tile has 3,708 scan flip-flops and the top 10,149. Each top
+On the routed netlists of the runs ``tile-route, margin 10`` and
+``top-route, route-2`` every chain passes at both levels, as it did on the
+placed netlists of the run ``top-mission-paths``. The tile has 3,708 scan flip-flops and the top 10,149. Each top
 chain passes the AND2 gates with ``scan_en`` at its two ports.
 
 =====  ==============================================  ===========  =============

@@ -30,4 +30,6 @@ Record                      Decision
                             a broadcast register per tile column
 ``tile-route.rst``          tile routed to GDS and signed off, hold repair aimed at
                             10 ps
+``top-route.rst``           top routed to GDS, first whole sign-off run, flat timing,
+                            the scan-output net names
 ==========================  ==========================================================

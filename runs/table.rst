@@ -20,16 +20,11 @@ placement, repaired      top    placement  -355.0    -7,155      -5.9       246 
 top-mission-paths        top    placement  +27.5     0           -5.0       42        not routed  8,505
 tile-route, margin 6     tile   GDS        +17.1     0           +2.8       0         0           3,258
 tile-route, margin 10    tile   GDS        +17.6     0           +7.8       0         0           3,290
-tile-route, margin 6     +8.2      22,617    64.3%        15.7%  1,327         103.4 (3.2%)
-tile-route, margin 10    +21.5     23,009    65.0%        15.0%  1,719         134.7 (4.1%)
-=======
-tile-route, margin 6     tile   GDS        +17.1     0           +2.8       0         0           3,258
-tile-route, margin 10    tile   GDS        +17.6     0           +7.8       0         0           3,290
+top-route, route-1       top    GDS        -55.7     -454        +8.3       425       0           11,153
 =======================  =====  =========  ========  ==========  =========  ========  ==========  ==========
 
-The current flow is the row ``top-mission-paths`` of the top and the row
-``tile-route, margin 10`` of the tile. The top's placed utilization is 59.3%
-(cells, taps and macros over the core), with 8.4% of the cells in SLVT.
+The current flow is the row ``top-route, route-1`` of the top (route-2 differs only
+in the names of the scan-output nets) and the row ``tile-route, margin 10`` of the tile.
 
 The routed rows give sign-off's slack on extracted parasitics, the worst over
 both modes, and the global router's overflow before detailed routing. Their
@@ -41,4 +36,5 @@ Run                      Hold SS   Cells     Utilization  SLVT   Hold buffers  H
 =======================  ========  ========  ===========  =====  ============  ================
 tile-route, margin 6     +8.2      22,617    64.3%        15.7%  1,327         103.4 (3.2%)
 tile-route, margin 10    +21.5     23,009    65.0%        15.0%  1,719         134.7 (4.1%)
+top-route, route-1       +26.8     86,501    60.8%        16.9%  11,752        980.8 (8.8%)
 =======================  ========  ========  ===========  =====  ============  ================

@@ -83,12 +83,163 @@ scheme = "synchroniser"
 from = ["rst_cfg_n"]
 reason = "outside pin, sampled as data by two clk_cfg flip-flops"
 
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within a word is not decoded (interface specification, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["chan_data[120]"]
+reason = "bit 120 of a channel beat is reserved as 0 and carries nothing (interface specification, Channel updates)"
+
+[[retimed]]
+registers = ["u_llr_form.*"]
+reason = "synthesis names the two-dimensional magnitude register by element, so the RTL check pairs 96 of its registers with none; the equivalence proof of the synthesized netlist against the RTL (make eqcheck-top) covers the unit"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and the RTL ties the scan outputs low"
 
-# Supply feed points go under sources.VDD and sources.VSS, one [layer, x, y] in um for each bump on the M9 straps of the 50 um grid.
 [power]
 mode = "func"
+# written by scripts/power_sources.py from the placed DEF: one point every 50 um on the M9 straps of each rail
+sources.VDD = [
+  ["M9", 18.580, 26.071],
+  ["M9", 18.580, 76.071],
+  ["M9", 18.580, 126.071],
+  ["M9", 18.580, 176.071],
+  ["M9", 18.580, 226.071],
+  ["M9", 18.580, 276.071],
+  ["M9", 18.580, 326.071],
+  ["M9", 68.580, 26.071],
+  ["M9", 68.580, 76.071],
+  ["M9", 68.580, 126.071],
+  ["M9", 68.580, 176.071],
+  ["M9", 68.580, 226.071],
+  ["M9", 68.580, 276.071],
+  ["M9", 68.580, 326.071],
+  ["M9", 118.580, 26.071],
+  ["M9", 118.580, 76.071],
+  ["M9", 118.580, 126.071],
+  ["M9", 118.580, 176.071],
+  ["M9", 118.580, 226.071],
+  ["M9", 118.580, 276.071],
+  ["M9", 118.580, 326.071],
+  ["M9", 168.580, 26.071],
+  ["M9", 168.580, 76.071],
+  ["M9", 168.580, 126.071],
+  ["M9", 168.580, 176.071],
+  ["M9", 168.580, 226.071],
+  ["M9", 168.580, 276.071],
+  ["M9", 168.580, 326.071],
+  ["M9", 218.580, 26.071],
+  ["M9", 218.580, 76.071],
+  ["M9", 218.580, 126.071],
+  ["M9", 218.580, 176.071],
+  ["M9", 218.580, 226.071],
+  ["M9", 218.580, 276.071],
+  ["M9", 218.580, 326.071],
+  ["M9", 268.580, 26.071],
+  ["M9", 268.580, 76.071],
+  ["M9", 268.580, 126.071],
+  ["M9", 268.580, 176.071],
+  ["M9", 268.580, 226.071],
+  ["M9", 268.580, 276.071],
+  ["M9", 268.580, 326.071],
+  ["M9", 318.580, 26.071],
+  ["M9", 318.580, 76.071],
+  ["M9", 318.580, 126.071],
+  ["M9", 318.580, 176.071],
+  ["M9", 318.580, 226.071],
+  ["M9", 318.580, 276.071],
+  ["M9", 318.580, 326.071],
+  ["M9", 368.580, 26.071],
+  ["M9", 368.580, 76.071],
+  ["M9", 368.580, 126.071],
+  ["M9", 368.580, 176.071],
+  ["M9", 368.580, 226.071],
+  ["M9", 368.580, 276.071],
+  ["M9", 368.580, 326.071],
+  ["M9", 418.580, 26.071],
+  ["M9", 418.580, 76.071],
+  ["M9", 418.580, 126.071],
+  ["M9", 418.580, 176.071],
+  ["M9", 418.580, 226.071],
+  ["M9", 418.580, 276.071],
+  ["M9", 418.580, 326.071],
+]
+sources.VSS = [
+  ["M9", 6.080, 26.071],
+  ["M9", 6.080, 76.071],
+  ["M9", 6.080, 126.071],
+  ["M9", 6.080, 176.071],
+  ["M9", 6.080, 226.071],
+  ["M9", 6.080, 276.071],
+  ["M9", 6.080, 326.071],
+  ["M9", 56.080, 26.071],
+  ["M9", 56.080, 76.071],
+  ["M9", 56.080, 126.071],
+  ["M9", 56.080, 176.071],
+  ["M9", 56.080, 226.071],
+  ["M9", 56.080, 276.071],
+  ["M9", 56.080, 326.071],
+  ["M9", 106.080, 26.071],
+  ["M9", 106.080, 76.071],
+  ["M9", 106.080, 126.071],
+  ["M9", 106.080, 176.071],
+  ["M9", 106.080, 226.071],
+  ["M9", 106.080, 276.071],
+  ["M9", 106.080, 326.071],
+  ["M9", 156.080, 26.071],
+  ["M9", 156.080, 76.071],
+  ["M9", 156.080, 126.071],
+  ["M9", 156.080, 176.071],
+  ["M9", 156.080, 226.071],
+  ["M9", 156.080, 276.071],
+  ["M9", 156.080, 326.071],
+  ["M9", 206.080, 26.071],
+  ["M9", 206.080, 76.071],
+  ["M9", 206.080, 126.071],
+  ["M9", 206.080, 176.071],
+  ["M9", 206.080, 226.071],
+  ["M9", 206.080, 276.071],
+  ["M9", 206.080, 326.071],
+  ["M9", 256.080, 26.071],
+  ["M9", 256.080, 76.071],
+  ["M9", 256.080, 126.071],
+  ["M9", 256.080, 176.071],
+  ["M9", 256.080, 226.071],
+  ["M9", 256.080, 276.071],
+  ["M9", 256.080, 326.071],
+  ["M9", 306.080, 26.071],
+  ["M9", 306.080, 76.071],
+  ["M9", 306.080, 126.071],
+  ["M9", 306.080, 176.071],
+  ["M9", 306.080, 226.071],
+  ["M9", 306.080, 276.071],
+  ["M9", 306.080, 326.071],
+  ["M9", 356.080, 26.071],
+  ["M9", 356.080, 76.071],
+  ["M9", 356.080, 126.071],
+  ["M9", 356.080, 176.071],
+  ["M9", 356.080, 226.071],
+  ["M9", 356.080, 276.071],
+  ["M9", 356.080, 326.071],
+  ["M9", 406.080, 26.071],
+  ["M9", 406.080, 76.071],
+  ["M9", 406.080, 126.071],
+  ["M9", 406.080, 176.071],
+  ["M9", 406.080, 226.071],
+  ["M9", 406.080, 276.071],
+  ["M9", 406.080, 326.071],
+  ["M9", 456.080, 26.071],
+  ["M9", 456.080, 76.071],
+  ["M9", 456.080, 126.071],
+  ["M9", 456.080, 176.071],
+  ["M9", 456.080, 226.071],
+  ["M9", 456.080, 276.071],
+  ["M9", 456.080, 326.071],
+]

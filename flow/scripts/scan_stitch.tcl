@@ -217,7 +217,17 @@ if {![dict size $tiles]} {
     if {[$tile_out getNet] eq "NULL"} {
       $tile_out connect [odb::dbNet_create $block "[$tile getName]__scan_out_$tile_chain"]
     }
-    drive_from [$block findBTerm "scan_out\[$chain\]"] [scan_gate scan_out_gate_$chain [$tile_out getNet] "scan_out\[$chain\]"]
+    set tile_net [$tile_out getNet]
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set gated [scan_gate scan_out_gate_$chain $tile_net [$port getName]]
+    drive_from $port $gated
+
+    # The RTL ties the tile pin to the port, so the net behind the gate still has the port's name, which a
+    # written netlist would read as the port itself. The names are swapped.
+    if {[$tile_net getName] eq [$port getName]} {
+      $tile_net rename "[$tile getName]__scan_out_$tile_chain"
+      $gated rename [$port getName]
+    }
     lappend lengths [llength $part]
   }
   set first [scan_gate scan_in_gate_$core_chains [port_net "scan_in\[$core_chains\]"] "scan_in\[$core_chains\]"]

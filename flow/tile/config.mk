@@ -40,7 +40,7 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/place_report.tcl
 export PRE_CTS_TCL = $(PROJECT)/flow/scripts/clock_wires.tcl
 export CTS_ARGS = -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT)/flow/scripts/tile_cts.tcl
+export POST_CTS_TCL = $(PROJECT)/flow/scripts/cts_repair.tcl
 export MODE_SDC = $(PROJECT)/build/tile/flow.sdc
 export CLOCK_TREE_REPORT = $(PROJECT)/build/tile/clock_tree.txt
 

@@ -44,3 +44,26 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 33
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/place_report.tcl
+
+# clock tree
+# The tree builder balances each tile's clock pin against the tile's own insertion delay from its timing view, so
+# the pin is driven early by that much. Registers on port paths must stay within 30 ps of the mean arrival.
+export PRE_CTS_TCL = $(PROJECT)/flow/scripts/clock_wires.tcl
+export CTS_ARGS = -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT)/flow/scripts/cts_repair.tcl
+export MODE_SDC = $(PROJECT)/build/top/flow.sdc
+export CLOCK_TREE_REPORT = $(PROJECT)/build/top/clock_tree.txt
+
+# repair after the tree and after global routing
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT)/flow/scripts/fill_rows.tcl
+
+# final database and layout
+# The SRAM views have no layout, so their cells stay empty in the merged GDS.
+export ADDITIONAL_GDS = $(PROJECT)/build/tile/final.gds
+export POST_FINAL_REPORT_TCL = $(PROJECT)/flow/scripts/route_report.tcl
+export ROUTED_CLOCK_REPORT = $(PROJECT)/build/top/clock_tree_routed.txt
+export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/scripts/supply_layers_rc.tcl

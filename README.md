@@ -9,11 +9,13 @@ pair-metric tile `mdet_tile`, with two metric lanes per tile (`LANES = 2`).
 
 ![Top level as placed: the 4 x 4 tile array with its spine, the west SRAM stack, the LLR SRAMs and the south-east keep-out](doc/images/top_placed.png)
 
-**Status: not signed off.** Both levels are placed at full size and meet the
-clock on the placement, with ideal clocks and estimated wires. Clock trees,
-routing, GDS and a whole sign-off run have not been done. The tile's figures
-come from run `placement, repaired` (commit `755878a`) and the top's from run
-`top-mission-paths` (commit `5bc35b1`), both in `runs/`, unless stated.
+**Status: not signed off.** Both levels are routed at full size to GDS. The
+tile has a whole sign-off run with `SIGNOFF PASS` (run `tile-route, margin 10`).
+The top has had its first whole sign-off run, which fails on setup (-46.3 ps),
+electrical limits, hold-buffer area and the equivalence of the tiles' scan
+inputs; each miss stands in `signoff/pending`. Figures come from the runs named
+below, in `runs/`, at commit `5bc35b1` of the RTL and the flow of the commit
+that added `runs/top-route.rst`, unless stated.
 
 ## Targets and results
 
@@ -23,28 +25,30 @@ come from run `placement, repaired` (commit `755878a`) and the top's from run
 | Latency, symbol SRAM read to LLR SRAM write | at most 44 cycles | 36 (two lanes), 44 (one lane) | latency check |
 | Bench runs | all pass | 12 of 12 | sign-off `bench` |
 | Mutants caught | 85% overall, 70% control | 93.3%, 95% | sign-off `mutants` |
-| Line and branch coverage | 90% | 99.8%, 99.0% (not yet in CI) | bench coverage run, `8facb8e` |
+| Line and branch coverage | 90% | passed at both levels (not yet in CI) | sign-off `coverage`, tile-route and top-route |
 | Control outputs known after reset | no X | none | four-state check |
-| Tile setup slack, slow corner | >= 0 | +22.3 ps placed, ideal clocks | placement, repaired |
-| Top setup slack, slow corner | >= 0 | +27.5 ps placed, ideal clocks | top-mission-paths |
-| Hold slack, fast corner | >= 0 | tile +3.1 ps, top -5.0 ps, before the tree and hold repair | same runs, open |
-| SLVT share | at most 25% | tile 20.0%, top 8.4%, whole 18.3% | same runs |
-| Tile utilization | 68% | 61.4% | placement, repaired |
-| Scan chains | shift through every chain | 2 tile and 33 top chains pass on the placed netlists | scan check, `doc/verification.rst` |
+| Tile setup and hold, SS and FF | >= 0 | +17.6 ps, +7.8 ps, signed off | tile-route, margin 10 |
+| Top setup, SS | >= 0 | -46.3 ps, TNS -1,071 ps | top-route, route-2, open |
+| Top hold, FF | >= 0 | +4.6 ps in the flow, -18.3 ps in flat timing | top-route, open |
+| SLVT share | at most 25% | tile 15.0%, top 16.9%, whole 15.4% | tile-route, top-route |
+| Hold buffers | under 7% of cell area | tile 4.1%, top 8.8% | tile-route, top-route, open |
+| Clock skew across both levels | 120 ps | 164 ps (SS), 98 ps (FF) | flat timing, top-route, open |
+| Stall and broadcast slack, flat | >= 0 | stall -46.9 ps, broadcast -6.4 ps (SS) | flat timing, top-route, open |
+| Router DRC | 0 | 0 at both levels | tile-route, top-route |
+| Static IR drop | 0.6% tile, 2.4% top | tile 0.44% | tile-route; top in `runs/top-route.rst` |
+| Tile utilization | 68% | 65.0% routed | tile-route |
+| Scan chains | shift through every chain | 2 tile and 33 top chains pass on the routed netlists | scan check, `doc/verification.rst` |
 | Channels between tiles | at most 12 um, plain | 9.97 to 10.02 um, no logic | floorplan check |
 | Keep-out, south-east | no cells, no M1-M4 routing | empty, blockages present | floorplan check |
 | Outline | 1.25 : 1 | 464.40 x 371.52 um | floorplan |
-| Cells as placed | about 320,000 | 394,866 (16 x 21,065 + 57,826) | same runs |
-| Clock skew | 120 ps | not measured, no tree | open |
-| Hold buffers | under 7% of cell area | not measured, no hold repair | open |
-| Static IR drop | 0.6% tile, 2.4% top | not analysed | open |
-| Port budgets, stall and broadcast slack | per the limits | not measured flat | open |
+| Cells as routed | about 320,000 | 454,645 (16 x 23,009 + 86,501) | tile-route, top-route |
 
 The planned size of 320,000 cells assumed 17,500 cells per tile. With two
-lanes the tile places at 21,065 cells. One lane would bring the total near
-290,000, but it takes 16 cycles per pair and misses the throughput target, so
-the lane count stays at two and the planned size is corrected to about
-395,000 cells.
+lanes the tile places at 21,065 cells and routes at 23,009. One lane would
+bring the placed total near 290,000, but it takes 16 cycles per pair and
+misses the throughput target, so the lane count stays at two and the planned
+size is corrected to about 395,000 cells as placed. Routing adds hold buffers
+and the top's buffers over the tiles (`runs/top-route.rst`).
 
 ## Layout of the repository
 
@@ -55,7 +59,7 @@ the lane count stays at two and the planned size is corrected to about
 | `model/` | Bit-exact Python reference model and its tests |
 | `tb/`, `tests/` | Top-level testbench, its cases and their generator, latency, four-state and scan-shift checks |
 | `flow/` | Constraints by mode, flow settings and scripts of both levels |
-| `scripts/` | Floorplan and scan check |
+| `scripts/` | Floorplan and scan check, supply feed points of the top |
 | `signoff/` | Sign-off configuration of both levels, locked limits, open items (`pending`) |
 | `runs/` | Run table and run records |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -64,10 +68,13 @@ the lane count stays at two and the planned size is corrected to about
 
 The test command is `make ci`. It runs the sign-off command's source checks
 (lock, design, bench, mutants) at both levels, synthesis, the latency and
-four-state checks, placement of both levels, the floorplan check, the scan
-shift through every chain of the placed netlists with its self-test, the early
-sign-off checks on the placed DEFs and equivalence of the synthesized netlists
-with the RTL, and ends with `N passed, N failed`.
+four-state checks, the flow of both levels to GDS (the tile's views come
+from its routed database), the floorplan check, the scan shift through every
+chain of the routed netlists with its self-test, the early sign-off checks on
+the placed DEFs, equivalence of the tile's routed netlist and the top's
+synthesized netlist with the RTL, and ends with `N passed, N failed`. A whole
+sign-off run of a level (`signoff run signoff/mdet_tile.toml`, then
+`signoff/mdet_top.toml`) and flat timing (`make flat-timing`) run outside CI.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the four tools named in `tools/README.rst`, with OpenROAD-flow-scripts in
@@ -77,7 +84,9 @@ files.
 
 ## Open items
 
-Open items stand in `signoff/pending`. The main ones: the clock trees,
-routing, GDS, views from the routed tile, a whole sign-off run, flat timing
-across the levels, power and IR drop, and equivalence of the placed netlists,
-which is run on the synthesized netlists only.
+Open items stand in `signoff/pending`. The main ones: the top's setup and
+flat hold, its hold-buffer area and the buffers that repair puts over the
+tiles, the top's clock tree (skew across the levels, `clk_cfg` not balanced to
+`clk_core`), slew and load limits, the equivalence of the tiles' scan inputs,
+which the sign-off command can't list as inserted, coverage in CI and RTL
+freeze.
