@@ -112,9 +112,15 @@ Mode, corner     Setup     Hold     Stall       Broadcast  Clock skew  Earliest,
 ===============  ========  =======  ==========  =========  ==========  =========
 func, SS         -46.9     +4.1     -46.9       -6.4       164.4       440, 604
 func, FF         +150.7    -18.3    +266.5      +326.5     97.8        245, 343
+shift, SS        +4,166.9  +6.6     +9,212.4    untimed    157.1       447, 604
+shift, FF        +4,309.3  +0.2     +9,525.7    untimed    91.6        251, 342
 ===============  ========  =======  ==========  =========  ==========  =========
 
 Flat hold at the fast corner misses by 18.3 ps at the LLR buffer's output
 queue, where the flow's own report read +4.4 ps. The skew across both levels
-is 164 ps against the 120 ps of the architecture. The shift mode's flat runs
-did not finish in this record.
+is 164 ps against the 120 ps of the architecture. The shift rows come from
+route-2. In the shift mode the broadcast word reaches only the tiles' data
+inputs, which the scan enable leaves untimed. The script fails when a netlist,
+SPEF or constraint file is missing, when it finds other than sixteen tiles, or
+when the clock's latency report can't be read, and was seen to fail on a
+missing SPEF.

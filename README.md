@@ -11,11 +11,12 @@ pair-metric tile `mdet_tile`, with two metric lanes per tile (`LANES = 2`).
 
 **Status: not signed off.** Both levels are routed at full size to GDS. The
 tile has a whole sign-off run with `SIGNOFF PASS` (run `tile-route, margin 10`).
-The top has had its first whole sign-off run, which fails on setup (-46.3 ps),
-electrical limits, hold-buffer area and the equivalence of the tiles' scan
-inputs; each miss stands in `signoff/pending`. Figures come from the runs named
-below, in `runs/`, at commit `5bc35b1` of the RTL and the flow of the commit
-that added `runs/top-route.rst`, unless stated.
+The top has had its first whole sign-off run, stopped before its DRC deck
+finished. It fails on setup (-55.7 ps), electrical limits, IR drop and the
+equivalence of the tiles' scan inputs, and the project's own figures miss on
+hold-buffer area, skew and flat hold. Each miss stands in `signoff/pending`. Figures come from the runs named
+below, in `runs/`, made with the RTL of commit `5bc35b1` and the flow of
+commit `1eb7b34`, unless stated.
 
 ## Targets and results
 
@@ -28,14 +29,14 @@ that added `runs/top-route.rst`, unless stated.
 | Line and branch coverage | 90% | passed at both levels (not yet in CI) | sign-off `coverage`, tile-route and top-route |
 | Control outputs known after reset | no X | none | four-state check |
 | Tile setup and hold, SS and FF | >= 0 | +17.6 ps, +7.8 ps, signed off | tile-route, margin 10 |
-| Top setup, SS | >= 0 | -46.3 ps, TNS -1,071 ps | top-route, route-2, open |
-| Top hold, FF | >= 0 | +4.6 ps in the flow, -18.3 ps in flat timing | top-route, open |
+| Top setup, SS | >= 0 | -55.7 ps, TNS -454 ps in sign-off | top-route, open |
+| Top hold, FF | >= 0 | +8.3 ps in sign-off, -18.3 ps in flat timing | top-route, open |
 | SLVT share | at most 25% | tile 15.0%, top 16.9%, whole 15.4% | tile-route, top-route |
 | Hold buffers | under 7% of cell area | tile 4.1%, top 8.8% | tile-route, top-route, open |
 | Clock skew across both levels | 120 ps | 164 ps (SS), 98 ps (FF) | flat timing, top-route, open |
 | Stall and broadcast slack, flat | >= 0 | stall -46.9 ps, broadcast -6.4 ps (SS) | flat timing, top-route, open |
 | Router DRC | 0 | 0 at both levels | tile-route, top-route |
-| Static IR drop | 0.6% tile, 2.4% top | tile 0.44% | tile-route; top in `runs/top-route.rst` |
+| Static IR drop | 0.6% tile, 2.4% top | tile 0.44%, top 6.58% | tile-route, top-route, open |
 | Tile utilization | 68% | 65.0% routed | tile-route |
 | Scan chains | shift through every chain | 2 tile and 33 top chains pass on the routed netlists | scan check, `doc/verification.rst` |
 | Channels between tiles | at most 12 um, plain | 9.97 to 10.02 um, no logic | floorplan check |
