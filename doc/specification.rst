@@ -225,7 +225,10 @@ The stall ``stall`` holds every register of the span in the same cycle
 through clock-gate enables. It is the OR of two registers, each set in the
 cycle after its cause: ``stall_full`` beside the LLR buffer and
 ``stall_underrun`` in the sequencer. Each cause is registered where it arises,
-so no stall path crosses the die twice. The causes are:
+so no stall path crosses the die twice. The tiles take the same value from
+``stall_column``, one register per tile column, which is loaded with the OR
+of both causes and so equals ``stall`` in every cycle. Each copy drives only
+the four tiles of its column. The causes are:
 
 * almost-full: the LLR buffer's fill bank holds 255 or more words after this
   cycle's write and no swap is due, so the write of the next cycle could be
@@ -235,7 +238,7 @@ so no stall path crosses the die twice. The causes are:
   either symbol bank, and no pair with the last-of-frame flag is in flight.
 
 Because the whole span is held, no pair in flight needs space in the LLR
-buffer, and the almost-full threshold is one word. Both stall registers are 0 in reset,
+buffer, and the almost-full threshold is one word. The stall registers are 0 in reset,
 and the synchronized reset forces the enable of every clock gate whose
 registers have a reset to 1, so synchronous resets always see clock edges.
 The gates of the weight-table entries open only for a table write, since the

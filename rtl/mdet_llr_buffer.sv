@@ -6,6 +6,7 @@ module mdet_llr_buffer (
   input  logic [127:0] wr_data,
   input  logic         valid_en,
   output logic         stall_full,
+  output logic         stall_full_next,
   output logic         llr_valid,
   input  logic         llr_ready,
   output logic [127:0] llr_data,
@@ -56,6 +57,7 @@ module mdet_llr_buffer (
   logic af;
 
   assign af = !swap && (fill_count + 9'(wr_en) >= 9'(BANK_WORDS - 1));
+  assign stall_full_next = af;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

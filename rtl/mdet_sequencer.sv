@@ -14,6 +14,7 @@ module mdet_sequencer
   input  logic                 llr_write_last,
   input  logic [3:0]           cfg_shift,
   output logic                 stall_underrun,
+  output logic                 stall_underrun_next,
   output logic                 read_en,
   output logic                 read_set,
   output logic                 swap,
@@ -71,6 +72,7 @@ module mdet_sequencer
   assign block_change = fifo_valid && fifo_seq == read_seq;
   assign next_slot_zero = (slot_cycle == SLOT_BITS'(SLOT - 1) && span_en) || (slot_zero && !(span_en && starting));
   assign underrun = next_slot_zero && !pair_avail && last_count == '0;
+  assign stall_underrun_next = underrun;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -86,6 +86,19 @@ module mdet_top
   assign stall = stall_full || stall_underrun;
   assign span_en = !stall || !core_rst_n;
 
+  // the tiles take the stall from one register per column, which stands near the column's four tiles
+  logic stall_full_next;
+  logic stall_underrun_next;
+  logic [COLUMNS-1:0] stall_column;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      stall_column <= '0;
+    end else begin
+      stall_column <= {COLUMNS{stall_full_next || stall_underrun_next}};
+    end
+  end
+
   // symbol buffer
   logic read_en;
   logic read_set;
@@ -179,6 +192,7 @@ module mdet_top
     .llr_write_last   (llr_wr_en && llr_wr_data[127]),
     .cfg_shift        (cfg_shift),
     .stall_underrun   (stall_underrun),
+    .stall_underrun_next (stall_underrun_next),
     .read_en          (read_en),
     .read_set         (read_set),
     .swap             (swap),
@@ -249,7 +263,7 @@ module mdet_top
       .tile_index (4'(i)),
       .bc_valid   (bc_valid[i / (TILES / COLUMNS)]),
       .bc_data    (bc_data[i / (TILES / COLUMNS)]),
-      .stall      (stall),
+      .stall      (stall_column[i / (TILES / COLUMNS)]),
       .mo_valid   (mo_valid[i]),
       .mo_data    (mo_data[MO_W*i +: MO_W]),
       .scan_en    (scan_en),
@@ -305,6 +319,7 @@ module mdet_top
     .wr_data       (llr_wr_data),
     .valid_en      (east_sync_n),
     .stall_full    (stall_full),
+    .stall_full_next (stall_full_next),
     .llr_valid     (llr_valid),
     .llr_ready     (llr_ready),
     .llr_data      (llr_data),
