@@ -7,6 +7,15 @@ PNR_THREADS ?= 8
 tile_results := build/tile/results/asap7/mdet_tile/base
 top_results := build/top/results/asap7/mdet_top/base
 
+# clock tree and repair settings of each level
+# The tree's skew is bounded, because registers on port paths must stay within 5% of the period of the mean
+# arrival, and the tree builder would otherwise spend skew on timing. At the top, repair puts no buffers against
+# crosstalk on the nets into and over the tiles, which no limit asks for (22,217 buffers at route-1).
+tile_settings := CTS_ARGS='-max_skew 30'
+top_settings := CTS_ARGS='-max_skew 30' \
+	PRE_RESIZE_TCL=$(CURDIR)/tools/hooks/noise_cures.tcl \
+	PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/hooks/noise_cures.tcl
+
 # one call of the stock flow: $(call orfs,LEVEL,TARGETS)
 # The copied netlist and SDC are named with -o, or the stock flow would synthesize again.
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -14,6 +23,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(CURDIR)/build/$(1) \
 	OPENROAD_EXE=$(PNR_EXE) \
 	NUM_CORES=$(PNR_THREADS) \
+	$($(1)_settings) \
 	-o $(CURDIR)/$($(1)_results)/1_2_yosys.v \
 	-o $(CURDIR)/$($(1)_results)/1_2_yosys.sdc \
 	$(2)
@@ -91,7 +101,7 @@ $(tile_view_files) &: $(tile_results)/6_final.odb flow/scripts/views.tcl flow/co
 
 # top
 top_floorplan_scripts := $(addprefix flow/scripts/,top_plan.tcl top_pins.tcl ports.tcl top_macros.tcl scan_swap.tcl tapcell.tcl top_pdn.tcl)
-top_place_scripts := $(addprefix flow/scripts/,scan_stitch.tcl place_report.tcl)
+top_place_scripts := $(addprefix flow/scripts/,scan_stitch.tcl place_report.tcl) tools/hooks/noise_cures.tcl
 
 # copied only when its content changed, so that an equal netlist keeps the later stages
 $(top_results)/1_2_yosys.v: build/top/synth/mdet_top.v
@@ -122,7 +132,7 @@ top_cts_scripts := $(addprefix flow/scripts/,clock_wires.tcl cts_repair.tcl cloc
 $(top_results)/4_cts.odb: $(top_results)/3_place.odb flow/top/config.mk $(top_cts_scripts)
 	$(call orfs,top,do-cts)
 
-$(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb
+$(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb tools/hooks/noise_cures.tcl
 	$(call orfs,top,do-5_1_grt)
 
 # detailed route on M2 to M7

@@ -58,7 +58,7 @@ eqcheck-top: build/top/synth/mdet_top.v $(TOP_NETLIST)
 	cd "$$(realpath build/top/eqcheck)" && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
 
 # sign-off checks that need only the sources
-SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,mutants,coverage
 
 signoff-rtl-tile:
 	signoff run signoff/mdet_tile.toml --only $(SIGNOFF_SOURCE_CHECKS) -j 4 --out build/ci/signoff-tile

@@ -49,6 +49,38 @@ set text [string replace $text {*}$span [join $ports ", "]]
 if {![regsub {\moutput(\s+\[\d+:\d+\])?\s+scan_out\s*;} $text {wire\1 scan_out;} text]} {
   error "$netlist: no declaration of scan_out"
 }
+
+# tile scan inputs on the port bits
+# The tiles' scan_in pins are tied to scan_in[2i +: 2] as in the RTL, because the black-boxed tiles make them
+# compared outputs and the stitched chains drive them. The chains into the tiles are left to the scan-shift check.
+if {$level eq "top"} {
+  set count [regexp -all {(?n)^\s*mdet_tile\s} $text]
+  set tiles [regexp -all -inline -indices {\mmdet_tile\s+\\g_tile\[(\d+)\]\.u_tile\s*\([^;]*;} $text]
+  if {$count != 16 || [llength $tiles] != 32} {
+    error "$netlist: $count mdet_tile instances, [expr {[llength $tiles] / 2}] of them named g_tile\[i\].u_tile, where 16 are expected"
+  }
+  set edits {}
+  foreach {span index} $tiles {
+    set i [string range $text {*}$index]
+    set body [string range $text {*}$span]
+    if {[regexp -all {\.scan_in\s*\(} $body] != 1
+        || ![regexp -indices {\.scan_in\s*\(\s*\{[^,{}()]+,[^,{}()]+\}\s*\)} $body pins]} {
+      error "$netlist: g_tile\[$i\].u_tile has no scan_in connection of the form .scan_in({a, b})"
+    }
+    lassign $span start
+    lassign $pins first last
+    lappend edits [list [expr {$start + $first}] [expr {$start + $last}] $i]
+  }
+  set indices [lsort -unique -integer [lmap edit $edits { lindex $edit 2 }]]
+  if {[llength $indices] != 16 || [lindex $indices 0] != 0 || [lindex $indices end] != 15} {
+    error "$netlist: the g_tile indices are not 0 to 15"
+  }
+  foreach edit [lsort -integer -decreasing -index 0 $edits] {
+    lassign $edit first last i
+    set text [string replace $text $first $last ".scan_in({scan_in\[[expr {2 * $i + 1}]\], scan_in\[[expr {2 * $i}]\]})"]
+  }
+}
+
 set file [open $work/in/netlist.v w]
 puts -nonewline $file $text
 close $file
