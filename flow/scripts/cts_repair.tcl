@@ -1,3 +1,126 @@
+# SRAM clock pins onto the register tree
+# Each SRAM takes the nearest leaf of its clock that drives registers and has no clock gate above it.
+proc clock_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term getIoType] eq "OUTPUT"} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
+foreach {pin root} $::sram_clock_pins {
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set nearest ""
+  set nearest_distance 1e30
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $root} {
+      continue
+    }
+    set registers 0
+    foreach term [$net getITerms] {
+      if {[$term getIoType] eq "INPUT" && [regexp {^(DFF|SDF)} [[[$term getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers == 0} {
+      continue
+    }
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+
+    # up the tree through buffers and inverters to the clock's root
+    set above $driver
+    set ungated 0
+    for {set level 0} {$level < 40} {incr level} {
+      set master [[$above getMaster] getName]
+      if {![string match BUF* $master] && ![string match INV* $master]} {
+        break
+      }
+      set input [$above findITerm A]
+      if {$input eq "NULL" || $input eq ""} {
+        break
+      }
+      set upper [$input getNet]
+      if {$upper eq $root} {
+        set ungated 1
+        break
+      }
+      set above [clock_driver $upper]
+      if {$above eq ""} {
+        break
+      }
+    }
+    if {!$ungated} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "no register leaf of [$root getName] found for [[$pin getInst] getName]"
+  }
+  $pin connect $nearest
+  puts [format "SRAM clock %s on %s, %.1f um from its driver" [[$pin getInst] getName] [$nearest getName] \
+    [expr {$nearest_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+}
+
+# clk_cfg balanced to clk_core at the crossing registers
+# The two clocks enter on ports of their own and get separate trees, so the clk_cfg tree comes out far earlier.
+# Buffers at its root delay it until its registers are clocked with the clk_core registers they exchange data with.
+if {[llength [get_clocks -quiet clk_cfg]] == 1} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set crossing {}
+  foreach pin [get_fanout -from [all_registers -clock clk_cfg -output_pins] -endpoints_only] {
+    lappend crossing [get_cells -of_objects $pin]
+  }
+  foreach pin [get_fanin -to [all_registers -clock clk_cfg -data_pins] -startpoints_only] {
+    lappend crossing [get_cells -of_objects $pin]
+  }
+  set core_clock_pins {}
+  foreach cell [lsort -unique $crossing] {
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock==1"]
+    if {[llength $clock_pin] != 1} {
+      continue
+    }
+    foreach clock [get_property $clock_pin clocks] {
+      if {[get_property $clock name] eq "clk_core"} {
+        lappend core_clock_pins $clock_pin
+      }
+    }
+  }
+  set cfg_clock_pins [all_registers -clock clk_cfg -clock_pins]
+  if {[llength $core_clock_pins] == 0 || [llength $cfg_clock_pins] == 0} {
+    error "no crossing registers found between clk_core and clk_cfg"
+  }
+
+  proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+  }
+
+  set core_arrival [mean_arrival $core_clock_pins]
+  set cfg_root [get_nets -of_objects [get_ports clk_cfg]]
+  set delay_buffers 0
+  while {[mean_arrival $cfg_clock_pins] < $core_arrival - 10.0 && $delay_buffers < 40} {
+    insert_buffer -net $cfg_root -buffer_cell BUFx4_ASAP7_75t_R -buffer_name cfg_delay -net_name cfg_delay
+    incr delay_buffers
+    estimate_parasitics -placement
+  }
+  puts [format "clk_cfg delayed by %d buffers: crossing registers at %.1f ps (clk_core, %d) and %.1f ps (clk_cfg, %d)" \
+    $delay_buffers $core_arrival [llength $core_clock_pins] [mean_arrival $cfg_clock_pins] [llength $cfg_clock_pins]]
+}
+
 # port budgets against the built tree
 # The placed SDC times the ports against the ideal clock, so the mode's SDC is read again once the tree exists and
 # takes the registers' mean arrival as its reference.

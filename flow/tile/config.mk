@@ -35,10 +35,8 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/place_report.tcl
 
 # clock tree
 # The tree is built on its own from the clk_core pin, with the clock gates as part of the register tree. Its skew
-# is bounded, routing reserve included, because registers on port paths must stay within 5% of the period (37 ps)
-# of the mean arrival, and the tree builder would otherwise spend skew on timing.
+# bound, with a reserve for routing, is a setting of the tools' make include.
 export PRE_CTS_TCL = $(PROJECT)/flow/scripts/clock_wires.tcl
-export CTS_ARGS = -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/scripts/cts_repair.tcl
 export MODE_SDC = $(PROJECT)/build/tile/flow.sdc

@@ -47,9 +47,8 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/place_report.tcl
 
 # clock tree
 # The tree builder balances each tile's clock pin against the tile's own insertion delay from its timing view, so
-# the pin is driven early by that much. Registers on port paths must stay within 30 ps of the mean arrival.
+# the pin is driven early by that much. The SRAMs' clock pins join the register tree after it is built.
 export PRE_CTS_TCL = $(PROJECT)/flow/scripts/clock_wires.tcl
-export CTS_ARGS = -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/scripts/cts_repair.tcl
 export MODE_SDC = $(PROJECT)/build/top/flow.sdc
