@@ -130,3 +130,121 @@ including hold through the clock trees, is left to the ``shift`` mode of
 sign-off. Both clocks run in phase, so a flip-flop on the wrong one of the two
 clocks would still shift here and is found by the trace alone. No fault
 coverage is measured, and one pattern is shifted with one seed.
+
+Routed levels
+-------------
+
+The final stage of the flow writes ``routed.txt`` for each level into
+``build/LEVEL/reports/asap7/mdet_LEVEL/base``, from the final database with
+its extracted parasitics. ``make check-routed`` reads both files and
+``signoff/pending`` and holds the routed levels to the targets below. CI runs
+it after the top's final stage. The same report script can be run on a copy
+of a final database on its own, and then gives the figures of the flow.
+
+===========================================  ==============  ========================
+Item, at each level                          Limit           Pending key
+===========================================  ==============  ========================
+Router markers                               none            ``mdet_LEVEL:routing``
+Signal nets of two or more pins without      none            ``mdet_LEVEL:routing``
+wires
+Supply pins not on a supply net              none            ``mdet_LEVEL:grid``
+Macros outside the core, overlapping         none            ``mdet_LEVEL:macros``
+another or not placed
+Setup at the slow corner, hold at both       not negative    ``mdet_LEVEL:slack``
+corners, with ``scan_en`` free and at 0
+SLVT cells, also over sixteen tiles and      at most 25%     ``slvt_share``
+the top's own cells
+Hold-buffer area, as a share of the cell     under 7%        ``hold_buffers``
+area
+===========================================  ==============  ========================
+
+Taps, fillers and decaps are left out of the cell counts, and the tiles out of
+the top's. Each item prints ``PASS`` or ``FAIL``, or ``OPEN`` when it misses
+and ``signoff/pending`` has a row under its key. A row covers the check that
+its key names, where the design name may hold a wildcard and an item must be
+``*``. A missing file or key, or a line that cannot be read, fails the check.
+
+``make check-routed-selftest`` runs the check on the small reports in
+``tests/cases/routed`` and passes only if each case ends as expected. It runs
+in CI after ``check-routed``.
+
+==================================================  ====================================
+Case                                                Expected outcome
+==================================================  ====================================
+Both levels within every target                     pass
+The routed top, with its slack and hold-buffer      pass, both misses open
+misses listed
+Tile with 30% SLVT cells                            fails on the tile's SLVT share
+Top with one router marker                          fails on the top's router markers
+Tile with one net without wires                     fails on the tile's unrouted nets
+Top with two supply pins off the grid               fails on the top's supply pins
+Top with one illegal macro                          fails on the top's macros
+The routed top, with neither miss listed            fails on the top's slack
+Top with hold buffers at 7.00% of the cell area     fails on the top's hold-buffer area
+Top without its hold-buffer share                   fails on the missing key
+Tile with an unreadable hold figure                 fails on the unparsed line
+No tile report                                      fails on the missing file
+==================================================  ====================================
+
+Every case ended as expected. The counts in ``routed.txt`` were also seen
+non-zero on copies of both final databases with one wire removed, one ``VDD``
+pin disconnected and, at the top, one tile moved onto another, one unplaced
+and one moved outside the core, which gave four illegal macros.
+
+On the routed build of both levels the check passes with two open items:
+
+=====================  ==============================  ==============================
+Item                   Tile                            Top
+=====================  ==============================  ==============================
+Router markers         0                               0
+Unrouted nets          0                               0
+Supply pins off grid   0                               0
+Illegal macros         0 of 0                          0 of 21
+Setup, slow            +8.5 ps (mission +2.0 ps)       -46.3 ps, TNS -1,070.9 ps, open
+Hold, slow and fast    +22.2 ps, +8.1 ps               -0.2 ps, +4.6 ps, open
+SLVT cells             15.0% of 23,009                 16.9% of 86,501
+Hold-buffer area       4.09%                           8.79%, open
+=====================  ==============================  ==============================
+
+Over sixteen tiles and the top, 15.4% of 454,645 cells are SLVT.
+
+The check reads the flow's own figures. Opens inside a routed net, shorts,
+antennas, the reach of each macro to the grid and the ``shift`` mode's timing
+are left to sign-off.
+
+Equivalence
+-----------
+
+The last netlist of each level's flow, written from its routed database, is
+proved equal to the RTL of that level with ``scan_en`` held at 0 (``make
+eqcheck-tile`` and ``make eqcheck-top``). The scan outputs are taken off both
+sides, since only the stitched netlist drives them. At the top the tiles and
+the SRAMs are compared at their pins, so the proof covers the top's outputs
+and every pin that drives a tile or an SRAM, and the tile netlist has a proof
+of its own.
+
+In the routed top the chains drive the tiles' ``scan_in`` pins, which the RTL
+ties to the port bits ``scan_in[2i+1:2i]`` of tile i. The proof therefore
+reads a copy of the netlist in which those pins are tied to the port bits as
+in the RTL, and it stops with an error unless it finds the sixteen instances
+``g_tile[i].u_tile``, with i from 0 to 15, each with one two-bit ``scan_in``
+connection. The chains into the tiles are left out of the proof and are
+covered by the scan check, which shifts through them. The proof was also run
+on a copy of the routed top with two ``bc_data`` bits of one tile swapped, and
+it failed there with exit 1.
+
+The results below are those of the routed netlists of the runs ``tile-route,
+margin 10`` and ``top-route, route-2``, with the checker's wall time on four
+threads.
+
+=================================================  ==================================  ======
+Netlist                                            Result                              Time
+=================================================  ==================================  ======
+Tile, routed                                       equal (exit 0), 73 outputs          14 s
+Top, routed                                        equal (exit 0), 172 outputs and     10 s
+                                                   5,285 tile and SRAM pins
+Top, routed, bits 0 and 1 of ``bc_data`` at        not equal (exit 1), first at        68 s
+``g_tile[5].u_tile`` swapped                       ``g_tile[5].u_tile.bc_data[1]``
+Top, routed, tile ``scan_in`` pins left on the     not equal (exit 1), first at        68 s
+chains                                             ``g_tile[1].u_tile.scan_in[1]``
+=================================================  ==================================  ======

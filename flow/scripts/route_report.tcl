@@ -1,3 +1,13 @@
+# the final database, where the script runs on its own after the flow
+# It is loaded as the final report leaves it, with propagated clocks and the SPEF read once, because the mode's SDC
+# takes its port budgets from the clock arrivals at the time it is read.
+if {[ord::get_db_block] eq "NULL"} {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design 6_final.odb 6_final.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+}
+
 # port budgets against the routed tree
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
@@ -19,6 +29,7 @@ set tap_area 0.0
 set block_area 0.0
 set hold_buffers 0
 set hold_area 0.0
+set macros {}
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -26,6 +37,7 @@ foreach inst [$block getInsts] {
   set size [expr {[$master getWidth] * [$master getHeight] / $micron / $micron}]
   if {[$master isBlock]} {
     set block_area [expr {$block_area + $size}]
+    lappend macros $inst
     continue
   }
   if {[string match TAPCELL* $name]} {
@@ -70,14 +82,65 @@ foreach line [split [read $drc] "\n"] {
 }
 close $drc
 
+# signal nets without wires
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getITermCount] + [$net getBTermCount] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL" && [llength [$net getSWires]] == 0} {
+    incr unrouted
+  }
+}
+
+# supply pins off the supply nets
+set unconnected_supply 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+      incr unconnected_supply
+    }
+  }
+}
+
+# macros outside the core, overlapping another or not placed
 set core [$block getCoreArea]
+set illegal_macros 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set illegal [expr {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED}}]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    set illegal 1
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      set illegal 1
+    }
+  }
+  incr illegal_macros $illegal
+}
+
 set core_area [expr {[$core dx] * [$core dy] / $micron / $micron}]
 set summary [list \
   cells $cells \
   cell_area_um2 [format %.1f $area] \
   utilization_pct [format %.1f [expr {100.0 * ($area + $tap_area + $block_area) / $core_area}]] \
   slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]] \
+  slvt_cells $slvt \
   router_violations $markers \
+  unrouted_nets $unrouted \
+  unconnected_supply_pins $unconnected_supply \
+  macros [llength $macros] \
+  illegal_macros $illegal_macros \
   hold_buffers $hold_buffers \
   hold_buffer_area_um2 [format %.1f $hold_area] \
   hold_buffer_area_pct [format %.2f [expr {100.0 * $hold_area / $area}]] \

@@ -72,10 +72,10 @@ The test command is `make ci`. It runs the sign-off command's source checks
 four-state checks, the flow of both levels to GDS (the tile's views come
 from its routed database), the floorplan check, the scan shift through every
 chain of the routed netlists with its self-test, the early sign-off checks on
-the placed DEFs, equivalence of the tile's routed netlist and the top's
-synthesized netlist with the RTL, and ends with `N passed, N failed`. A whole
-sign-off run of a level (`signoff run signoff/mdet_tile.toml`, then
-`signoff/mdet_top.toml`) and flat timing (`make flat-timing`) run outside CI.
+the placed DEFs, equivalence of the routed netlists of both levels with
+their RTL, and ends with `N passed, N failed`. A whole sign-off run of a level
+(`signoff run signoff/mdet_tile.toml`, then `signoff/mdet_top.toml`) and flat
+timing (`make flat-timing`) run outside CI.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the four tools named in `tools/README.rst`, with OpenROAD-flow-scripts in
