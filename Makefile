@@ -98,6 +98,71 @@ build/pictures/%_routed.png: build/%/final.def flow/scripts/pictures.tcl
 doc/images/%_routed.png: build/pictures/%_routed.png
 	cp $< $@
 
+# hand-off views of each level
+# The SPEF comes with the final database and has no rule of its own, so every file is checked once copied.
+handoff_dir := build/handoff
+handoff_names = $(addprefix mdet_$(1),.gds .lef _SS.lib _TT.lib _FF.lib .v .spef _func.sdc _shift.sdc)
+handoff_sources = build/$(1)/final.gds $($(1)_view_files) $(scan_dir)/mdet_$(1).v $($(1)_results)/6_final.spef \
+	$(addprefix flow/constraints/mdet_$(1)_,func.sdc shift.sdc)
+
+define collect_handoff
+rm -rf $(handoff_dir)/$(1)
+mkdir -p $(handoff_dir)/$(1)
+@sources=($(call handoff_sources,$(1))); names=($(call handoff_names,$(1))); missing=0; \
+if [ $${#sources[@]} -ne $${#names[@]} ]; then echo "FAIL handoff $(1): $${#sources[@]} sources for $${#names[@]} files"; exit 1; fi; \
+for i in $${!names[@]}; do \
+	file=$(handoff_dir)/$(1)/$${names[$$i]}; \
+	if [ -s $${sources[$$i]} ]; then cp $${sources[$$i]} $$file; fi; \
+	if [ -s $$file ]; then \
+		printf '%12d  %s\n' $$(stat -c %s $$file) $$file; \
+	else \
+		echo "FAIL handoff $(1): $${sources[$$i]} is missing or empty"; missing=1; \
+	fi; \
+done; \
+exit $$missing
+endef
+
+.PHONY: handoff handoff-tile handoff-top
+handoff: handoff-tile handoff-top
+
+handoff-tile: build/tile/final.gds $(tile_view_files) $(scan_dir)/mdet_tile.v $(tile_results)/6_final.odb
+	$(call collect_handoff,tile)
+
+handoff-top: build/top/final.gds $(top_view_files) $(scan_dir)/mdet_top.v $(top_results)/6_final.odb
+	$(call collect_handoff,top)
+
+# whole sign-off runs, which pass on SIGNOFF PASS alone
+# Each run keeps build/signoff/NAME, where the top's run finds the tile's, and renews runs/signoff.csv.
+signoff_run = mkdir -p build/signoff; \
+	$(SIGNOFF) run signoff/$(1).toml --record -j 4 2>&1 | tee build/signoff/$(1).log; \
+	grep -q '^SIGNOFF PASS' build/signoff/$(1).log
+
+.PHONY: signoff-tile signoff-top
+signoff-tile: final-tile
+	$(call signoff_run,mdet_tile)
+
+signoff-top: final-top
+	$(call signoff_run,mdet_top)
+
+# Sign-off from a clean checkout, outside CI: both levels to GDS with their views, both whole runs and the checks
+# that the command does not make. Every step runs even after a failure, and the target fails if any step did.
+signoff_steps := final-tile views-tile final-top views-top handoff signoff-tile signoff-top flat-timing \
+	check-floorplan check-routed scan latency fourstate
+signoff_logs := build/signoff/steps
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(signoff_logs); rm -f $(signoff_logs)/summary.txt; \
+	for step in $(signoff_steps); do \
+	  start=$$(date +%s); echo "$$step, log in $(signoff_logs)/$$step.log"; \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$step > $(signoff_logs)/$$step.log 2>&1; then \
+	    result=PASS; else result=FAIL; fi; \
+	  verdict=$$(grep -h '^SIGNOFF ' $(signoff_logs)/$$step.log | tail -1 | cut -d: -f1); \
+	  echo "$$result $$step ($$(( $$(date +%s) - start )) s)$${verdict:+, $$verdict}" >> $(signoff_logs)/summary.txt; \
+	done; \
+	cat $(signoff_logs)/summary.txt; \
+	! grep -q '^FAIL' $(signoff_logs)/summary.txt
+
 # CI runs the flow of both levels to GDS and holds it to the floorplan, routing, scan and constraint targets.
 CI_FLOW_STEPS = latency fourstate place-tile final-tile views-tile place-top check-floorplan final-top check-routed \
 	check-routed-selftest scan scan-selftest early-tile early-top

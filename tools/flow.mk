@@ -88,16 +88,21 @@ $(tile_results)/congestion.txt: $(tile_results)/3_place.odb flow/scripts/congest
 	$(call orfs_run,tile,congestion.tcl,congestion)
 	grep -A12 GRT-0096 build/tile/logs/asap7/mdet_tile/base/congestion.log > $@
 
+# LEF and Liberty of a level's final database: $(call write_views,LEVEL)
 # Each corner's view is written in a session of its own, from the routed tree and the SDC without the clock's
 # driving cell.
+define write_views
+mkdir -p build/$(1)/views
+printf 'set writing_views 1\nset clock_tree_built 1\nsource %s\n' $(CURDIR)/flow/constraints/mdet_$(1)_func.sdc > build/$(1)/views.sdc
+$(foreach corner,slow typical fast,$(call orfs_run,$(1),views.tcl,views_$(corner),CORNERS=$(corner) \
+		VIEWS_SOURCE=6_final VIEWS_SDC=$(CURDIR)/build/$(1)/views.sdc VIEWS_DIR=$(CURDIR)/build/$(1)/views) &&) true
+endef
+
 tile_views := build/tile/views
 tile_view_files := $(tile_views)/mdet_tile.lef $(addprefix $(tile_views)/mdet_tile_,SS.lib TT.lib FF.lib)
 
 $(tile_view_files) &: $(tile_results)/6_final.odb flow/scripts/views.tcl flow/constraints/mdet_tile_func.sdc
-	mkdir -p $(tile_views)
-	printf 'set writing_views 1\nset clock_tree_built 1\nsource %s\n' $(CURDIR)/flow/constraints/mdet_tile_func.sdc > build/tile/views.sdc
-	$(foreach corner,slow typical fast,$(call orfs_run,tile,views.tcl,views_$(corner),CORNERS=$(corner) \
-		VIEWS_SOURCE=6_final VIEWS_SDC=$(CURDIR)/build/tile/views.sdc VIEWS_DIR=$(CURDIR)/$(tile_views)) &&) true
+	$(call write_views,tile)
 
 # top
 top_floorplan_scripts := $(addprefix flow/scripts/,top_plan.tcl top_pins.tcl ports.tcl top_macros.tcl scan_swap.tcl tapcell.tcl top_pdn.tcl)
@@ -153,6 +158,13 @@ $(top_results)/congestion.txt: $(top_results)/3_place.odb flow/scripts/congestio
 	$(call orfs_run,top,congestion.tcl,congestion)
 	grep -A13 GRT-0096 build/top/logs/asap7/mdet_top/base/congestion.log > $@
 
+# hand-off views of the top, with the tiles and SRAMs by their own views
+top_views := build/top/views
+top_view_files := $(top_views)/mdet_top.lef $(addprefix $(top_views)/mdet_top_,SS.lib TT.lib FF.lib)
+
+$(top_view_files) &: $(top_results)/6_final.odb flow/scripts/views.tcl flow/constraints/mdet_top_func.sdc
+	$(call write_views,top)
+
 .PHONY: floorplan-tile place-tile cts-tile grt-tile route-tile final-tile views-tile congestion-tile
 floorplan-tile: $(tile_results)/2_floorplan.odb
 place-tile: $(tile_results)/3_place.odb
@@ -163,13 +175,14 @@ final-tile: build/tile/final.def build/tile/final.gds
 views-tile: $(tile_view_files)
 congestion-tile: $(tile_results)/congestion.txt
 
-.PHONY: floorplan-top place-top cts-top grt-top route-top final-top congestion-top
+.PHONY: floorplan-top place-top cts-top grt-top route-top final-top views-top congestion-top
 floorplan-top: $(top_results)/2_floorplan.odb
 place-top: $(top_results)/3_place.odb
 cts-top: $(top_results)/4_cts.odb
 grt-top: $(top_results)/5_1_grt.odb
 route-top: $(top_results)/5_2_route.odb
 final-top: build/top/final.def build/top/final.gds
+views-top: $(top_view_files)
 congestion-top: $(top_results)/congestion.txt
 
 # flat timing of the routed top with the sixteen tiles' netlists and parasitics, one mode and corner a session

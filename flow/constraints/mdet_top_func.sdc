@@ -28,7 +28,10 @@ if {[info exists ::scan_en_free] && $::scan_en_free} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {rst_* sym_valid sym_data* chan_valid chan_data* llr_ready}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {axil_awvalid axil_awaddr* axil_wvalid axil_wdata* axil_wstrb* axil_bready axil_arvalid axil_araddr* axil_rready}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {scan_en scan_in*}]
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk_core clk_cfg}]
+# The timing views are written without the clock drivers, which would count into every arc of the view.
+if {![info exists ::writing_views]} {
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk_core clk_cfg}]
+}
 set_load 10 [all_outputs]
 
 # budgets against the mean clock arrival

@@ -55,7 +55,7 @@ and the top's buffers over the tiles (`runs/top-route.rst`).
 
 | Folder | Content |
 |---|---|
-| `doc/` | Specification, interface specification, floorplan, design review, verification |
+| `doc/` | Specification, interface specification, floorplan, design review, verification, integration notes |
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | Bit-exact Python reference model and its tests |
 | `tb/`, `tests/` | Top-level testbench, its cases and their generator, latency, four-state and scan-shift checks |
@@ -73,9 +73,13 @@ four-state checks, the flow of both levels to GDS (the tile's views come
 from its routed database), the floorplan check, the scan shift through every
 chain of the routed netlists with its self-test, the early sign-off checks on
 the placed DEFs, equivalence of the routed netlists of both levels with
-their RTL, and ends with `N passed, N failed`. A whole sign-off run of a level
-(`signoff run signoff/mdet_tile.toml`, then `signoff/mdet_top.toml`) and flat
-timing (`make flat-timing`) run outside CI.
+their RTL, and ends with `N passed, N failed`. Outside CI, `make signoff`
+builds both levels with their views, runs the whole sign-off of the tile and
+then of the top with `--record`, flat timing and the floorplan, routed, scan,
+latency and four-state checks, and ends with one line per step. It goes on
+past a failed step and fails unless every step passes and both runs end in
+`SIGNOFF PASS`. `make handoff` collects the GDS, LEF, Liberty, netlist, SPEF
+and constraints of both levels in `build/handoff/` (Integration notes).
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the four tools named in `tools/README.rst`, with OpenROAD-flow-scripts in
