@@ -13,8 +13,9 @@ top_results := build/top/results/asap7/mdet_top/base
 # crosstalk on the nets into and over the tiles, which no limit asks for (22,217 buffers at route-1).
 tile_settings := CTS_ARGS='-max_skew 30'
 top_settings := CTS_ARGS='-max_skew 30' \
-	PRE_RESIZE_TCL=$(CURDIR)/tools/hooks/noise_cures.tcl \
-	PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/hooks/noise_cures.tcl
+	PRE_RESIZE_TCL=$(CURDIR)/tools/hooks/repair_settings.tcl \
+	PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/hooks/repair_settings.tcl \
+	POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/hooks/routed_repair.tcl
 
 # one call of the stock flow: $(call orfs,LEVEL,TARGETS)
 # The copied netlist and SDC are named with -o, or the stock flow would synthesize again.
@@ -106,7 +107,7 @@ $(tile_view_files) &: $(tile_results)/6_final.odb flow/scripts/views.tcl flow/co
 
 # top
 top_floorplan_scripts := $(addprefix flow/scripts/,top_plan.tcl top_pins.tcl ports.tcl top_macros.tcl scan_swap.tcl tapcell.tcl top_pdn.tcl)
-top_place_scripts := $(addprefix flow/scripts/,scan_stitch.tcl place_report.tcl) tools/hooks/noise_cures.tcl
+top_place_scripts := $(addprefix flow/scripts/,scan_stitch.tcl place_report.tcl) tools/hooks/repair_settings.tcl
 
 # copied only when its content changed, so that an equal netlist keeps the later stages
 $(top_results)/1_2_yosys.v: build/top/synth/mdet_top.v
@@ -137,11 +138,11 @@ top_cts_scripts := $(addprefix flow/scripts/,clock_wires.tcl cts_repair.tcl cloc
 $(top_results)/4_cts.odb: $(top_results)/3_place.odb flow/top/config.mk $(top_cts_scripts)
 	$(call orfs,top,do-cts)
 
-$(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb tools/hooks/noise_cures.tcl
+$(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb tools/hooks/repair_settings.tcl
 	$(call orfs,top,do-5_1_grt)
 
 # detailed route on M2 to M7
-$(top_results)/5_2_route.odb: $(top_results)/5_1_grt.odb flow/scripts/fill_rows.tcl
+$(top_results)/5_2_route.odb: $(top_results)/5_1_grt.odb flow/scripts/fill_rows.tcl tools/hooks/routed_repair.tcl
 	$(call orfs,top,do-5_2_route)
 
 $(top_results)/6_final.odb: $(top_results)/5_2_route.odb flow/scripts/route_report.tcl flow/scripts/clock_report.tcl \
