@@ -66,9 +66,22 @@ foreach {pin root} $::sram_clock_pins {
   if {$nearest eq ""} {
     error "no register leaf of [$root getName] found for [[$pin getInst] getName]"
   }
-  $pin connect $nearest
-  puts [format "SRAM clock %s on %s, %.1f um from its driver" [[$pin getInst] getName] [$nearest getName] \
-    [expr {$nearest_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+
+  # The SRAM gets a leaf buffer of its own beside its pin, driven as the leaf is, so that the long wire to the
+  # pin does not slow the edges at the leaf's registers.
+  set block [ord::get_db_block]
+  set leaf_driver [clock_driver $nearest]
+  set name "sram_clock_[[$pin getInst] getName]"
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  set sram_net [odb::dbNet_create $block $name]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_net
+  $pin connect $sram_net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM clock %s beside the leaf %s, %.1f um from its driver" [[$pin getInst] getName] \
+    [$nearest getName] [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 # clk_cfg balanced to clk_core at the crossing registers
@@ -130,6 +143,26 @@ estimate_parasitics -placement
 
 # setup and hold repair
 repair_timing_helper
+
+# hold in the shift mode
+# The top is placed and repaired with scan_en at its mission value, so the paths from its scan ports through their
+# gates are repaired for hold here, under the shift mode's constraints, which set the same objects as the mission
+# mode's. The mission constraints are then read again.
+if {[info exists ::env(SHIFT_SDC)]} {
+  read_sdc $::env(SHIFT_SDC)
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  read_sdc $::env(MODE_SDC)
+  estimate_parasitics -placement
+
+  # slew on the scan enable's tree
+  # Both modes hold scan_en constant, so the repairs see no edges on its nets, while sign-off holds them to the slew
+  # limit too. They are repaired once with scan_en free, with a fifth in hand for the routed wires.
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 20 -cap_margin 20
+  read_sdc $::env(MODE_SDC)
+  estimate_parasitics -placement
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -106,21 +106,43 @@ proc flop_output {inst} {
   return $net
 }
 
+# buffer of one net, placed at a point
+proc port_buffer {name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block "${name}_out"]
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  return $output
+}
+
 # AND of a chain net with scan_en, placed at a port
 # The top's scan ports pass through such a gate, so that they are quiet in the mission mode and its
-# case analysis of scan_en leaves no path between a scan port and the mission clock.
+# case analysis of scan_en leaves no path between a scan port and the mission clock. A buffer stands
+# between the port and the gate, since the flow's port buffers are placed before the chains exist.
 proc scan_gate {name net port} {
   set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set term [$block findBTerm $port]
+  lassign [box_centre [$term getBBox]] x y
   set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
   set gate [odb::dbInst_create $block $master $name]
+  if {[$term getIoType] eq "INPUT"} {
+    set net [port_buffer ${name}_port $net $x [expr {$y - 3 * $micron}]]
+  }
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
   set output [odb::dbNet_create $block "${name}_out"]
   [$gate findITerm Y] connect $output
-  lassign [box_centre [[$block findBTerm $port] getBBox]] x y
-  $gate setLocation $x [expr {$y - 5 * [$block getDbUnitsPerMicron]}]
+  $gate setLocation $x [expr {$y - 5 * $micron}]
   $gate setPlacementStatus PLACED
   $gate setDoNotTouch 1
+  if {[$term getIoType] eq "OUTPUT"} {
+    set output [port_buffer ${name}_port $output $x [expr {$y - 3 * $micron}]]
+  }
   return $output
 }
 

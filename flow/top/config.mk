@@ -52,10 +52,14 @@ export PRE_CTS_TCL = $(PROJECT)/flow/scripts/clock_wires.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/scripts/cts_repair.tcl
 export MODE_SDC = $(PROJECT)/build/top/flow.sdc
+export SHIFT_SDC = $(PROJECT)/flow/constraints/mdet_top_shift.sdc
 export CLOCK_TREE_REPORT = $(PROJECT)/build/top/clock_tree.txt
 
 # repair after the tree and after global routing
+# Slew and load are repaired with 5% in hand, because sign-off's extraction read up to 1% over the flow's.
 export HOLD_SLACK_MARGIN = 10
+export SLEW_MARGIN = 5
+export CAP_MARGIN = 5
 
 # routing
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT)/flow/scripts/fill_rows.tcl
