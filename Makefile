@@ -73,6 +73,11 @@ early-tile: $(tile_results)/3_place.odb
 early-top: $(top_results)/3_place.odb
 	$(SIGNOFF) run signoff/mdet_top.toml --early $(top_results)/3_place.def -j 4 --out build/signoff/mdet_top.early
 
+# supply feed points of the top for sign-off, from its placed grid
+.PHONY: power-sources
+power-sources: $(top_results)/3_place.odb
+	$(PYTHON) scripts/power_sources.py --def $(top_results)/3_place.def --toml signoff/mdet_top.toml
+
 # floorplan, placement and congestion pictures
 # OpenROAD draws them from the DEF, since it can't read the router's database.
 .PHONY: pictures

@@ -251,8 +251,8 @@ M1, M2       both   0.018        0.54        rails along the rows
 M5           both   0.12         5.4         straps, over the SRAMs too
 M6           both   0.288        5.4         straps, the tile's supply pins
 M7           top    0.544        10.8        straps over the tiles
-M8           top    1.6          25          straps
-M9           top    1.6          25          straps, the top's supply pins
+M8           top    1.6          10          straps
+M9           top    1.6          10          straps, the top's supply pins
 ===========  =====  ===========  ==========  =======================================
 
 Each pitch holds one VDD and one VSS strap. The M7 straps are sparse because
@@ -260,12 +260,51 @@ M7 carries the wires to the outer rows over the inner tiles. The top's M7
 straps cross the tiles' M6 straps and are joined to them, and the top's M5
 straps cross the SRAMs' M4 rails. The vias from M6 to M7 and from M7 to M8
 have a cut pitch of 0.078 um and those from M8 to M9 of 0.114 um, as the kit's
-deck needs. The static drop is shared as 0.6% in the tile and 2.4% in the top,
-and the supply is fed on the M9 straps in a 50 um grid for each rail
-(``power.sources`` in ``signoff/mdet_top.toml``, written by
-``scripts/power_sources.py`` from the placed DEF). The tile's drop is 0.44%.
-The top's first analysis gave 6.58% on VDD, well over its share, and the grid
-below M8 is the next design work on it (``runs/top-route.rst``).
+deck needs.
+
+The supply comes from the chip's bumps, which stand in a 50 um grid for each
+rail. The VDD grid passes through the centre of the die, and the VSS grid is
+offset from it by 25 um in x and in y, so that the bumps of the two rails are
+staggered 35 um apart. The M8 and M9 offsets put a crossing of the rail's M8
+and M9 straps under every bump, where its via stack lands. The sign-off
+configuration holds one feed point for each bump that lies over the die (63
+for VDD and 80 for VSS) in ``power.sources`` of ``signoff/mdet_top.toml``,
+which ``make power-sources`` writes with ``scripts/power_sources.py`` from the
+placed DEF.
+
+Static drop
+~~~~~~~~~~~
+
+The drop is shared as 0.6% in the tile and 2.4% in the top, which is 16.8 mV
+of the 0.7 V at the typical corner. The workload draws 87 mW at the top, about
+125 mA on each rail, with each tile at its own run's power. Each SRAM draws
+6.8 to 8.8 mW, its workload power and the 3 or 5 mW of the specification, so
+the five macros take almost half of the top's current, and the west stack
+lies at the die's edge with bumps on its east side only.
+
+Sign-off counts 0.4 ohm a square on M7 to M9, so a 1.6 um strap has
+0.25 ohm/um. A bump that stands on M9 between two M8 crossings carries its
+whole current along the strap to a crossing, and at a 25 um pitch that cost
+up to 25 mV beside ``u_sym_ram1``, more than the top's share. With the bump
+on a crossing, the current leaves M9 through the via array under it and
+spreads on M8 and M9 at once. Each rail's M8 or M9 straps at a 10 um pitch act as a sheet of
+0.4 x 10 / 1.6 = 2.5 ohm a square, against 6.25 at a 25 um pitch, and a 50 um
+bump cell then holds five straps of each rail in each direction. M8 and M9
+carry no signal, so the denser straps cost no routing. Sign-off's static drop
+of the routed top, before and after:
+
+=====================================  ==============  ==============
+Grid of M8 and M9                      VDD             VSS
+=====================================  ==============  ==============
+25 um pitch, bumps between crossings   5.39%, 37.8 mV  2.55%, 17.8 mV
+10 um pitch, bumps on crossings        2.21%, 15.5 mV  1.43%, 10.0 mV
+Share of the top                       2.4%            2.4%
+=====================================  ==============  ==============
+
+The worst drop is at ``u_sym_ram1`` in both rails, and the tiles see at most
+1.3 mV at the top. Denser M7 straps over the west band, which no spine wire
+crosses, would be the next step if the workload's power grows. The tile's own
+drop is 0.44%, within its share.
 
 Clocking
 --------

@@ -32,4 +32,6 @@ Record                      Decision
                             10 ps
 ``top-route.rst``           top routed to GDS, first whole sign-off run, flat timing,
                             the scan-output net names
+``top-ir.rst``              top's feed points on crossings of the M8 and M9 straps
+                            under the bumps, M8 and M9 at a 10 um pitch
 ==========================  ==========================================================

@@ -105,141 +105,151 @@ reason = "the chains are stitched after placement, and the RTL ties the scan out
 
 [power]
 mode = "func"
-# written by scripts/power_sources.py from the placed DEF: one point every 50 um on the M9 straps of each rail
+# written by scripts/power_sources.py from the placed DEF, one point for each bump of a 50 um grid for each rail
 sources.VDD = [
-  ["M9", 18.580, 26.071],
-  ["M9", 18.580, 76.071],
-  ["M9", 18.580, 126.071],
-  ["M9", 18.580, 176.071],
-  ["M9", 18.580, 226.071],
-  ["M9", 18.580, 276.071],
-  ["M9", 18.580, 326.071],
-  ["M9", 68.580, 26.071],
-  ["M9", 68.580, 76.071],
-  ["M9", 68.580, 126.071],
-  ["M9", 68.580, 176.071],
-  ["M9", 68.580, 226.071],
-  ["M9", 68.580, 276.071],
-  ["M9", 68.580, 326.071],
-  ["M9", 118.580, 26.071],
-  ["M9", 118.580, 76.071],
-  ["M9", 118.580, 126.071],
-  ["M9", 118.580, 176.071],
-  ["M9", 118.580, 226.071],
-  ["M9", 118.580, 276.071],
-  ["M9", 118.580, 326.071],
-  ["M9", 168.580, 26.071],
-  ["M9", 168.580, 76.071],
-  ["M9", 168.580, 126.071],
-  ["M9", 168.580, 176.071],
-  ["M9", 168.580, 226.071],
-  ["M9", 168.580, 276.071],
-  ["M9", 168.580, 326.071],
-  ["M9", 218.580, 26.071],
-  ["M9", 218.580, 76.071],
-  ["M9", 218.580, 126.071],
-  ["M9", 218.580, 176.071],
-  ["M9", 218.580, 226.071],
-  ["M9", 218.580, 276.071],
-  ["M9", 218.580, 326.071],
-  ["M9", 268.580, 26.071],
-  ["M9", 268.580, 76.071],
-  ["M9", 268.580, 126.071],
-  ["M9", 268.580, 176.071],
-  ["M9", 268.580, 226.071],
-  ["M9", 268.580, 276.071],
-  ["M9", 268.580, 326.071],
-  ["M9", 318.580, 26.071],
-  ["M9", 318.580, 76.071],
-  ["M9", 318.580, 126.071],
-  ["M9", 318.580, 176.071],
-  ["M9", 318.580, 226.071],
-  ["M9", 318.580, 276.071],
-  ["M9", 318.580, 326.071],
-  ["M9", 368.580, 26.071],
-  ["M9", 368.580, 76.071],
-  ["M9", 368.580, 126.071],
-  ["M9", 368.580, 176.071],
-  ["M9", 368.580, 226.071],
-  ["M9", 368.580, 276.071],
-  ["M9", 368.580, 326.071],
-  ["M9", 418.580, 26.071],
-  ["M9", 418.580, 76.071],
-  ["M9", 418.580, 126.071],
-  ["M9", 418.580, 176.071],
-  ["M9", 418.580, 226.071],
-  ["M9", 418.580, 276.071],
-  ["M9", 418.580, 326.071],
+  ["M9", 32.200, 35.760],
+  ["M9", 32.200, 85.760],
+  ["M9", 32.200, 135.760],
+  ["M9", 32.200, 185.760],
+  ["M9", 32.200, 235.760],
+  ["M9", 32.200, 285.760],
+  ["M9", 32.200, 335.760],
+  ["M9", 82.200, 35.760],
+  ["M9", 82.200, 85.760],
+  ["M9", 82.200, 135.760],
+  ["M9", 82.200, 185.760],
+  ["M9", 82.200, 235.760],
+  ["M9", 82.200, 285.760],
+  ["M9", 82.200, 335.760],
+  ["M9", 132.200, 35.760],
+  ["M9", 132.200, 85.760],
+  ["M9", 132.200, 135.760],
+  ["M9", 132.200, 185.760],
+  ["M9", 132.200, 235.760],
+  ["M9", 132.200, 285.760],
+  ["M9", 132.200, 335.760],
+  ["M9", 182.200, 35.760],
+  ["M9", 182.200, 85.760],
+  ["M9", 182.200, 135.760],
+  ["M9", 182.200, 185.760],
+  ["M9", 182.200, 235.760],
+  ["M9", 182.200, 285.760],
+  ["M9", 182.200, 335.760],
+  ["M9", 232.200, 35.760],
+  ["M9", 232.200, 85.760],
+  ["M9", 232.200, 135.760],
+  ["M9", 232.200, 185.760],
+  ["M9", 232.200, 235.760],
+  ["M9", 232.200, 285.760],
+  ["M9", 232.200, 335.760],
+  ["M9", 282.200, 35.760],
+  ["M9", 282.200, 85.760],
+  ["M9", 282.200, 135.760],
+  ["M9", 282.200, 185.760],
+  ["M9", 282.200, 235.760],
+  ["M9", 282.200, 285.760],
+  ["M9", 282.200, 335.760],
+  ["M9", 332.200, 35.760],
+  ["M9", 332.200, 85.760],
+  ["M9", 332.200, 135.760],
+  ["M9", 332.200, 185.760],
+  ["M9", 332.200, 235.760],
+  ["M9", 332.200, 285.760],
+  ["M9", 332.200, 335.760],
+  ["M9", 382.200, 35.760],
+  ["M9", 382.200, 85.760],
+  ["M9", 382.200, 135.760],
+  ["M9", 382.200, 185.760],
+  ["M9", 382.200, 235.760],
+  ["M9", 382.200, 285.760],
+  ["M9", 382.200, 335.760],
+  ["M9", 432.200, 35.760],
+  ["M9", 432.200, 85.760],
+  ["M9", 432.200, 135.760],
+  ["M9", 432.200, 185.760],
+  ["M9", 432.200, 235.760],
+  ["M9", 432.200, 285.760],
+  ["M9", 432.200, 335.760],
 ]
 sources.VSS = [
-  ["M9", 6.080, 26.071],
-  ["M9", 6.080, 76.071],
-  ["M9", 6.080, 126.071],
-  ["M9", 6.080, 176.071],
-  ["M9", 6.080, 226.071],
-  ["M9", 6.080, 276.071],
-  ["M9", 6.080, 326.071],
-  ["M9", 56.080, 26.071],
-  ["M9", 56.080, 76.071],
-  ["M9", 56.080, 126.071],
-  ["M9", 56.080, 176.071],
-  ["M9", 56.080, 226.071],
-  ["M9", 56.080, 276.071],
-  ["M9", 56.080, 326.071],
-  ["M9", 106.080, 26.071],
-  ["M9", 106.080, 76.071],
-  ["M9", 106.080, 126.071],
-  ["M9", 106.080, 176.071],
-  ["M9", 106.080, 226.071],
-  ["M9", 106.080, 276.071],
-  ["M9", 106.080, 326.071],
-  ["M9", 156.080, 26.071],
-  ["M9", 156.080, 76.071],
-  ["M9", 156.080, 126.071],
-  ["M9", 156.080, 176.071],
-  ["M9", 156.080, 226.071],
-  ["M9", 156.080, 276.071],
-  ["M9", 156.080, 326.071],
-  ["M9", 206.080, 26.071],
-  ["M9", 206.080, 76.071],
-  ["M9", 206.080, 126.071],
-  ["M9", 206.080, 176.071],
-  ["M9", 206.080, 226.071],
-  ["M9", 206.080, 276.071],
-  ["M9", 206.080, 326.071],
-  ["M9", 256.080, 26.071],
-  ["M9", 256.080, 76.071],
-  ["M9", 256.080, 126.071],
-  ["M9", 256.080, 176.071],
-  ["M9", 256.080, 226.071],
-  ["M9", 256.080, 276.071],
-  ["M9", 256.080, 326.071],
-  ["M9", 306.080, 26.071],
-  ["M9", 306.080, 76.071],
-  ["M9", 306.080, 126.071],
-  ["M9", 306.080, 176.071],
-  ["M9", 306.080, 226.071],
-  ["M9", 306.080, 276.071],
-  ["M9", 306.080, 326.071],
-  ["M9", 356.080, 26.071],
-  ["M9", 356.080, 76.071],
-  ["M9", 356.080, 126.071],
-  ["M9", 356.080, 176.071],
-  ["M9", 356.080, 226.071],
-  ["M9", 356.080, 276.071],
-  ["M9", 356.080, 326.071],
-  ["M9", 406.080, 26.071],
-  ["M9", 406.080, 76.071],
-  ["M9", 406.080, 126.071],
-  ["M9", 406.080, 176.071],
-  ["M9", 406.080, 226.071],
-  ["M9", 406.080, 276.071],
-  ["M9", 406.080, 326.071],
-  ["M9", 456.080, 26.071],
-  ["M9", 456.080, 76.071],
-  ["M9", 456.080, 126.071],
-  ["M9", 456.080, 176.071],
-  ["M9", 456.080, 226.071],
-  ["M9", 456.080, 276.071],
-  ["M9", 456.080, 326.071],
+  ["M9", 7.200, 10.760],
+  ["M9", 7.200, 60.760],
+  ["M9", 7.200, 110.760],
+  ["M9", 7.200, 160.760],
+  ["M9", 7.200, 210.760],
+  ["M9", 7.200, 260.760],
+  ["M9", 7.200, 310.760],
+  ["M9", 7.200, 360.760],
+  ["M9", 57.200, 10.760],
+  ["M9", 57.200, 60.760],
+  ["M9", 57.200, 110.760],
+  ["M9", 57.200, 160.760],
+  ["M9", 57.200, 210.760],
+  ["M9", 57.200, 260.760],
+  ["M9", 57.200, 310.760],
+  ["M9", 57.200, 360.760],
+  ["M9", 107.200, 10.760],
+  ["M9", 107.200, 60.760],
+  ["M9", 107.200, 110.760],
+  ["M9", 107.200, 160.760],
+  ["M9", 107.200, 210.760],
+  ["M9", 107.200, 260.760],
+  ["M9", 107.200, 310.760],
+  ["M9", 107.200, 360.760],
+  ["M9", 157.200, 10.760],
+  ["M9", 157.200, 60.760],
+  ["M9", 157.200, 110.760],
+  ["M9", 157.200, 160.760],
+  ["M9", 157.200, 210.760],
+  ["M9", 157.200, 260.760],
+  ["M9", 157.200, 310.760],
+  ["M9", 157.200, 360.760],
+  ["M9", 207.200, 10.760],
+  ["M9", 207.200, 60.760],
+  ["M9", 207.200, 110.760],
+  ["M9", 207.200, 160.760],
+  ["M9", 207.200, 210.760],
+  ["M9", 207.200, 260.760],
+  ["M9", 207.200, 310.760],
+  ["M9", 207.200, 360.760],
+  ["M9", 257.200, 10.760],
+  ["M9", 257.200, 60.760],
+  ["M9", 257.200, 110.760],
+  ["M9", 257.200, 160.760],
+  ["M9", 257.200, 210.760],
+  ["M9", 257.200, 260.760],
+  ["M9", 257.200, 310.760],
+  ["M9", 257.200, 360.760],
+  ["M9", 307.200, 10.760],
+  ["M9", 307.200, 60.760],
+  ["M9", 307.200, 110.760],
+  ["M9", 307.200, 160.760],
+  ["M9", 307.200, 210.760],
+  ["M9", 307.200, 260.760],
+  ["M9", 307.200, 310.760],
+  ["M9", 307.200, 360.760],
+  ["M9", 357.200, 10.760],
+  ["M9", 357.200, 60.760],
+  ["M9", 357.200, 110.760],
+  ["M9", 357.200, 160.760],
+  ["M9", 357.200, 210.760],
+  ["M9", 357.200, 260.760],
+  ["M9", 357.200, 310.760],
+  ["M9", 357.200, 360.760],
+  ["M9", 407.200, 10.760],
+  ["M9", 407.200, 60.760],
+  ["M9", 407.200, 110.760],
+  ["M9", 407.200, 160.760],
+  ["M9", 407.200, 210.760],
+  ["M9", 407.200, 260.760],
+  ["M9", 407.200, 310.760],
+  ["M9", 407.200, 360.760],
+  ["M9", 457.200, 10.760],
+  ["M9", 457.200, 60.760],
+  ["M9", 457.200, 110.760],
+  ["M9", 457.200, 160.760],
+  ["M9", 457.200, 210.760],
+  ["M9", 457.200, 260.760],
+  ["M9", 457.200, 310.760],
+  ["M9", 457.200, 360.760],
 ]

@@ -12,8 +12,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 25.0 -offset 5.0
+
+# The offsets put a crossing of each rail's M8 and M9 straps under every bump of its 50 um grid, VDD's through the
+# die's centre and VSS's 25 um off in x and y, so that a bump's current leaves M9 at once.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 10.0 -offset 9.68
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 10.0 -offset 6.12
+
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
