@@ -72,7 +72,7 @@ foreach {pin root} $::sram_clock_pins {
   set block [ord::get_db_block]
   set leaf_driver [clock_driver $nearest]
   set name "sram_clock_[[$pin getInst] getName]"
-  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] ${name}_buffer]
   [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
   set sram_net [odb::dbNet_create $block $name]
   $sram_net setSigType CLOCK
