@@ -150,8 +150,8 @@ wires
 Supply pins not on a supply net              none            ``mdet_LEVEL:grid``
 Macros outside the core, overlapping         none            ``mdet_LEVEL:macros``
 another or not placed
-Setup at the slow corner, hold at both       not negative    ``mdet_LEVEL:slack``
-corners, with ``scan_en`` free and at 0
+Setup at the slow corner, hold at both       not negative    ``mdet_LEVEL:slack``,
+corners, with ``scan_en`` free and at 0                      ``LEVEL_flow_slack``
 SLVT cells, also over sixteen tiles and      at most 25%     ``slvt_share``
 the top's own cells
 Hold-buffer area, as a share of the cell     under 7%        ``hold_buffers``
@@ -159,7 +159,10 @@ area
 ===========================================  ==============  ========================
 
 Taps, fillers and decaps are left out of the cell counts, and the tiles out of
-the top's. Each item prints ``PASS`` or ``FAIL``, or ``OPEN`` when it misses
+the top's. The flow's extraction can read a few picoseconds under sign-off's,
+so a slack miss of the flow alone, where sign-off's timing passes, is listed
+under ``LEVEL_flow_slack``, since a row under ``mdet_LEVEL:slack`` would stand
+over a check that passes. Each item prints ``PASS`` or ``FAIL``, or ``OPEN`` when it misses
 and ``signoff/pending`` has a row under its key. A row covers the check that
 its key names, where the design name may hold a wildcard and an item must be
 ``*``. A missing file or key, or a line that cannot be read, fails the check.
