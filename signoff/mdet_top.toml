@@ -98,10 +98,10 @@ registers = ["u_llr_form.*"]
 reason = "synthesis names the two-dimensional magnitude register by element, so the RTL check pairs 96 of its registers with none; the equivalence proof of the synthesized netlist against the RTL (make eqcheck-top) covers the unit"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after placement, and the RTL ties the scan outputs low"
+reason = "the chains are stitched after placement, and the RTL ties the scan outputs low; the tiles' scan inputs, which the RTL joins to the top's scan inputs and the chains to the top's scan flops, are unread with scan_en at 0"
 
 [power]
 mode = "func"
