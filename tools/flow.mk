@@ -142,7 +142,7 @@ $(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb tools/hooks/repair_settings
 	$(call orfs,top,do-5_1_grt)
 
 # detailed route on M2 to M7
-$(top_results)/5_2_route.odb: $(top_results)/5_1_grt.odb flow/scripts/fill_rows.tcl tools/hooks/routed_repair.tcl
+$(top_results)/5_2_route.odb: $(top_results)/5_1_grt.odb flow/scripts/fill_rows.tcl tools/hooks/routed_repair.tcl flow/scripts/clock_gate_setup.tcl
 	$(call orfs,top,do-5_2_route)
 
 $(top_results)/6_final.odb: $(top_results)/5_2_route.odb flow/scripts/route_report.tcl flow/scripts/clock_report.tcl \

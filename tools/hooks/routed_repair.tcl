@@ -7,7 +7,17 @@ read_sdc $::env(MODE_SDC)
 set design [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)]
 repair_routed_timing -hold_margin 5 -extract_args $extraction -design_args $design
 
+extract_parasitics {*}$extraction
+source [file join [file dirname [file normalize [info script]]] ../../flow/scripts/clock_gate_setup.tcl]
+
 read_sdc $::env(SHIFT_SDC)
 repair_routed_timing -hold_margin 5 -skip_design -extract_args $extraction
 
+read_sdc $::env(MODE_SDC)
+
+# slew on the scan enable's tree
+# Both modes hold scan_en constant, so the repairs above see no edges on its nets. They are repaired once more on the
+# extracted routes with scan_en free, for slew and load alone.
+unset_case_analysis [get_ports scan_en]
+repair_routed_timing -rounds 1 -skip_hold -setup_margin -1000 -extract_args $extraction -design_args $design
 read_sdc $::env(MODE_SDC)
