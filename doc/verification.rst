@@ -47,7 +47,9 @@ Shift
 The netlist is simulated in four states from an unknown start, with cell
 models written from the platform's Liberty files. Those files give no function
 for a clock gate, so ``tb/models/icg_cell.sv`` stands in for
-``ICGx1_ASAP7_75t_L``, and the SRAMs take the project's behavioural models. A
+``ICGx1_ASAP7_75t_L`` and its other threshold flavours (the routed top swaps a
+gate to ``_SL`` where its enable misses setup), and the SRAMs take the
+project's behavioural models. A
 cell without a model stops the check.
 
 The testbench holds ``scan_en`` at 1 and every other input at 0, and runs
