@@ -19,12 +19,13 @@ if {$::env(STAGE) eq "placed"} {
   gui::set_display_controls "Nets/*" visible false
 }
 
-# routed: the clock tree and the supply straps on M4 and above
-# The signal wires and the cells would fill the picture, and a PNG of them takes over a megabyte.
+# routed: the clock tree and the supply straps on M4 to M7
+# The signal wires and the cells would fill the picture, and a PNG of them takes over a megabyte. The top's M8 and
+# M9 mesh, at a 10 um pitch, would hide everything below it.
 if {$::env(STAGE) eq "routed"} {
   gui::set_display_controls "Instances/*" visible false
   gui::set_display_controls "Nets/Signal" visible false
-  foreach layer {M1 V1 M2 V2 M3 V3} {
+  foreach layer {M1 V1 M2 V2 M3 V3 V7 M8 V8 M9} {
     gui::set_display_controls "Layers/$layer" visible false
   }
   save_image -area $area -width 800 $name.png
