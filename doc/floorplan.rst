@@ -319,12 +319,21 @@ register file alone, balanced to ``clk_core`` at the crossing registers within
 30 ps. The tile's tree is built as described above.
 
 The top's trees are built by the same hooks as the tile's, with the tiles'
-insertion delays taken from their timing views. In the first routed run the
-tile pins came at 281 ps and the top's registers and SRAMs up to 604 ps at
-the slow corner, and flat timing read 164 ps of skew across both levels. The
-SRAM clock pins are on the macro tree rather than the register tree, and
-``clk_cfg`` is not yet balanced to ``clk_core``, which leaves the register
-file's reads of the core counters 13 ps short (``runs/top-route.rst``).
+insertion delays taken from their timing views. Two steps follow the tree
+builder:
+
+* The SRAMs' clock pins are taken off the clock before the tree is built, since
+  the tree builder would put them on the tree of the blocks and clock them
+  last. Once the tree stands, each SRAM gets a buffer of its own beside its
+  pin, driven by the net that drives the nearest register leaf without a clock
+  gate above it, so that the SRAM is clocked with the registers around it and
+  the long wire to its pin does not slow the leaf's registers.
+* ``clk_cfg`` gets buffers at its root until the mean arrival at its registers
+  reaches that of the ``clk_core`` registers that exchange data with them (102
+  registers). In route-13, as in route-11, 13 buffers brought them to
+  573.7 ps against 560.0 ps at the slow corner on estimated wires.
+
+The effect of each step on the routed top is given in ``runs/top-closure.rst``.
 
 Checks
 ------

@@ -34,4 +34,10 @@ Record                      Decision
                             the scan-output net names
 ``top-ir.rst``              top's feed points on crossings of the M8 and M9 straps
                             under the bumps, M8 and M9 at a 10 um pitch
+``top-closure.rst``         stall register per column, no crosstalk repair, SRAM
+                            clocks and ``clk_cfg`` balanced, repair on the routed
+                            top, clock gates at port-driven enables (route-13)
+``signoff.csv``             the sign-off record of both levels, written by
+                            ``signoff run ... --record`` in the whole runs
+                            ``tile-whole`` and ``whole-3``; not edited by hand
 ==========================  ==========================================================

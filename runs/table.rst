@@ -21,10 +21,13 @@ top-mission-paths        top    placement  +27.5     0           -5.0       42  
 tile-route, margin 6     tile   GDS        +17.1     0           +2.8       0         0           3,258
 tile-route, margin 10    tile   GDS        +17.6     0           +7.8       0         0           3,290
 top-route, route-1       top    GDS        -55.7     -454        +8.3       425       0           11,153
+top-closure, route-13    top    GDS        +3.3      0           +10.6      50        0           9,002
 =======================  =====  =========  ========  ==========  =========  ========  ==========  ==========
 
-The current flow is the row ``top-route, route-1`` of the top (route-2 differs only
-in the names of the scan-output nets) and the row ``tile-route, margin 10`` of the tile.
+The current flow is the row ``top-closure, route-13`` of the top, whose whole
+sign-off run is ``whole-3``, and the row ``tile-route, margin 10`` of the tile,
+whose whole sign-off run is ``tile-whole``. Routes 2 to 12 of the top are in
+``top-closure.rst`` and ``top-route.rst`` with their figures.
 
 The routed rows give sign-off's slack on extracted parasitics, the worst over
 both modes, and the global router's overflow before detailed routing. Their
@@ -37,4 +40,5 @@ Run                      Hold SS   Cells     Utilization  SLVT   Hold buffers  H
 tile-route, margin 6     +8.2      22,617    64.3%        15.7%  1,327         103.4 (3.2%)
 tile-route, margin 10    +21.5     23,009    65.0%        15.0%  1,719         134.7 (4.1%)
 top-route, route-1       +26.8     86,501    60.8%        16.9%  11,752        980.8 (8.8%)
+top-closure, route-13    +28.7     65,676    59.6%        10.7%  10,669        885.3 (9.8%)
 =======================  ========  ========  ===========  =====  ============  ================
