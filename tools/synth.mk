@@ -49,11 +49,11 @@ synth-top: build/top/synth/mdet_top.v
 TILE_NETLIST ?= build/tile/synth/mdet_tile.v
 TOP_NETLIST ?= build/top/synth/mdet_top.v
 
-eqcheck-tile: build/tile/synth/mdet_tile.v $(TILE_NETLIST)
+equiv-tile: build/tile/synth/mdet_tile.v $(TILE_NETLIST)
 	tclsh tools/eqcheck/job.tcl tile $(TILE_NETLIST) build/tile/synth build/tile/eqcheck $(TILE_RTL) > build/tile/eqcheck.log 2>&1 || { tail -20 build/tile/eqcheck.log; exit 1; }
 	cd "$$(realpath build/tile/eqcheck)" && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
 
-eqcheck-top: build/top/synth/mdet_top.v $(TOP_NETLIST)
+equiv-top: build/top/synth/mdet_top.v $(TOP_NETLIST)
 	tclsh tools/eqcheck/job.tcl top $(TOP_NETLIST) build/top/synth build/top/eqcheck $(TOP_RTL) > build/top/eqcheck.log 2>&1 || { tail -20 build/top/eqcheck.log; exit 1; }
 	cd "$$(realpath build/top/eqcheck)" && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
 
@@ -77,7 +77,7 @@ early-synth-top: build/top/synth/mdet_top.v
 # The physical flow adds its steps (place-tile, place-top, floorplan-check) to CI_FLOW_STEPS, and its early checks on the placed DEF replace CI_EARLY_STEPS.
 CI_FLOW_STEPS ?=
 CI_EARLY_STEPS ?= early-synth-tile early-synth-top
-CI_STEPS = signoff-rtl-tile signoff-rtl-top synth-tile synth-top $(CI_FLOW_STEPS) $(CI_EARLY_STEPS) eqcheck-tile eqcheck-top
+CI_STEPS = signoff-rtl-tile signoff-rtl-top synth-tile synth-top $(CI_FLOW_STEPS) $(CI_EARLY_STEPS) equiv-tile equiv-top
 
 ci:
 	@mkdir -p build/ci; \
@@ -93,4 +93,4 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: synth-tile synth-top eqcheck-tile eqcheck-top signoff-rtl-tile signoff-rtl-top early-synth-tile early-synth-top ci
+.PHONY: synth-tile synth-top equiv-tile equiv-top signoff-rtl-tile signoff-rtl-top early-synth-tile early-synth-top ci
