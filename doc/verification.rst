@@ -222,7 +222,7 @@ Equivalence
 
 The last netlist of each level's flow, written from its routed database, is
 proved equal to the RTL of that level with ``scan_en`` held at 0 (``make
-eqcheck-tile`` and ``make eqcheck-top``). The scan outputs are taken off both
+equiv-tile`` and ``make equiv-top``). The scan outputs are taken off both
 sides, since only the stitched netlist drives them. At the top the tiles and
 the SRAMs are compared at their pins, so the proof covers the top's outputs
 and every pin that drives a tile or an SRAM, and the tile netlist has a proof

@@ -95,7 +95,7 @@ reason = "bit 120 of a channel beat is reserved as 0 and carries nothing (interf
 
 [[retimed]]
 registers = ["u_llr_form.*"]
-reason = "synthesis names the two-dimensional magnitude register by element, so the RTL check pairs 96 of its registers with none; the equivalence proof of the synthesized netlist against the RTL (make eqcheck-top) covers the unit"
+reason = "synthesis names the two-dimensional magnitude register by element, so the RTL check pairs 96 of its registers with none; the equivalence proof of the synthesized netlist against the RTL (make equiv-top) covers the unit"
 
 [[inserted]]
 hold = { scan_en = 0, "g_tile*/scan_in*" = 0 }
