@@ -59,3 +59,7 @@ output_ns = [0.0, 0.741]
 [[goal]]
 figure = "bench_cycles_per_pair"
 max = 8.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 172535.0
