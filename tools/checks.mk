@@ -112,3 +112,49 @@ scan-selftest: $(scan_dir)/cells.v $(TILE_SCAN_NETLIST)
 	@$(call scan_case,tile_gate,mdet_tile,$(selftest_dir)/tile_gate.v,$(scan_tile_models))
 	@$(call scan_case,tile_si,mdet_tile,$(selftest_dir)/tile_si.v,$(scan_tile_models),,^FAIL 1 scan flops on no chain)
 	@$(call scan_case,tile_se,mdet_tile,$(selftest_dir)/tile_se.v,$(scan_tile_models),,^FAIL chain 1:)
+
+# reset runs of tests/reset, each as name:seed:plusargs
+# A run named min_* starts the design from a two-state random state drawn with its seed.
+resets_dir := $(CHECKS_DIR)/resets
+RESETS_TIMEOUT ?= 120
+resets_runs := \
+	core_mid:1:+run=core_mid \
+	cfg_mid:1:+run=cfg_mid \
+	first_cycle:1:+run=first_cycle \
+	sweep_shift:1:+run=sweep_shift \
+	sweep_counters:1:+run=sweep_counters \
+	orders:1:+run=orders \
+	min_both_1:1:+run=minimum,+core_start=0,+cfg_start=0 \
+	min_both_2:4:+run=minimum,+core_start=3,+cfg_start=1 \
+	min_both_3:5:+run=minimum,+core_start=1,+cfg_start=5 \
+	min_both_4:12:+run=minimum,+core_start=0,+cfg_start=0 \
+	min_both_5:13:+run=minimum,+core_start=0,+cfg_start=0 \
+	min_core_1:2:+run=minimum,+core_start=21,+cfg_start=0 \
+	min_core_2:8:+run=minimum,+core_start=21,+cfg_start=0 \
+	min_cfg_1:3:+run=minimum,+core_start=0,+cfg_start=31 \
+	min_cfg_2:6:+run=minimum,+core_start=0,+cfg_start=31
+
+.PHONY: resets
+resets:
+	@test -n "$(CHECKS_RTL)" || { echo "FAIL resets: no RTL files"; exit 1; }
+	@rm -rf $(resets_dir)
+	@mkdir -p $(resets_dir)
+	@printf '%s\n' $(CHECKS_RTL) $(checks_models) tests/reset/reset_tb.sv > $(resets_dir)/files.f
+	@passed=0; failed=0; \
+	for entry in $(resets_runs); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; seed=$${rest%%:*}; plusargs=$${rest#*:}; \
+	  random=; case $$name in min_*) random="--two-state=random:$$seed --two-state-module mdet_top";; esac; \
+	  start=$$(date +%s); \
+	  timeout $(RESETS_TIMEOUT) poppy sim -f $(resets_dir)/files.f --top mdet_reset_tb --seed $$seed \
+	    --threads 3 --build-threads 3 $$random $${plusargs//,/ } +pool=tests/cases/reset \
+	    > $(resets_dir)/$$name.log 2>&1; \
+	  status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	  if [ $$status -eq 0 ] && grep -q "^PASS resets " $(resets_dir)/$$name.log; then \
+	    passed=$$((passed + 1)); echo "PASS resets $$name ($$seconds s)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL resets $$name: exit $$status ($$seconds s), see $(resets_dir)/$$name.log"; \
+	    grep -E "^RESETS FAIL|^ERROR|^FAIL" $(resets_dir)/$$name.log | head -5 | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	echo "resets: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -11,7 +11,9 @@ top_results := build/top/results/asap7/mdet_top/base
 # The tree's skew is bounded, because registers on port paths must stay within 5% of the period of the mean
 # arrival, and the tree builder would otherwise spend skew on timing. At the top, repair puts no buffers against
 # crosstalk on the nets into and over the tiles, which no limit asks for (22,217 buffers at route-1).
-tile_settings := CTS_ARGS='-max_skew 30'
+tile_settings := CTS_ARGS='-max_skew 30' \
+	POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/hooks/routed_repair.tcl \
+	MISSION_SDC=$(CURDIR)/build/tile/mission.sdc
 top_settings := CTS_ARGS='-max_skew 30' \
 	PRE_RESIZE_TCL=$(CURDIR)/tools/hooks/repair_settings.tcl \
 	PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/hooks/repair_settings.tcl \
@@ -50,6 +52,11 @@ $(tile_results)/1_2_yosys.sdc: flow/constraints/mdet_tile_func.sdc tools/flow.mk
 	printf 'set scan_en_free 1\nsource %s\n# %s\n' $(CURDIR)/$< "$$(sha256sum < $<)" > build/tile/flow.sdc
 	cmp -s build/tile/flow.sdc $@ || cp build/tile/flow.sdc $@
 
+# the mission constraints with scan_en at 0, for the repair on the extracted routes
+build/tile/mission.sdc: flow/constraints/mdet_tile_func.sdc
+	mkdir -p $(@D)
+	printf 'set scan_en_free 0\nsource %s\n# %s\n' $(CURDIR)/$< "$$(sha256sum < $<)" > $@
+
 $(tile_results)/1_synth.odb: $(tile_results)/1_2_yosys.v $(tile_results)/1_2_yosys.sdc
 	$(call orfs,tile,do-1_synth)
 
@@ -72,7 +79,8 @@ $(tile_results)/5_1_grt.odb: $(tile_results)/4_cts.odb
 	$(call orfs,tile,do-5_1_grt)
 
 # detailed route on M2 to M6, after the rows are filled
-$(tile_results)/5_2_route.odb: $(tile_results)/5_1_grt.odb flow/scripts/fill_rows.tcl
+$(tile_results)/5_2_route.odb: $(tile_results)/5_1_grt.odb flow/scripts/fill_rows.tcl tools/hooks/routed_repair.tcl \
+		flow/scripts/clock_gate_setup.tcl build/tile/mission.sdc
 	$(call orfs,tile,do-5_2_route)
 
 # final database, extraction and the routed figures
@@ -189,7 +197,7 @@ congestion-top: $(top_results)/congestion.txt
 # flat timing of the routed top with the sixteen tiles' netlists and parasitics, one mode and corner a session
 # OpenSTA reads the hierarchy from the netlists, which the layout tool's read_spef -path does not take.
 flat_dir := build/flat
-flat_runs := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner)))
+flat_runs := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode)_$(corner)))
 
 $(flat_dir)/%.txt: $(top_results)/6_final.odb $(tile_results)/6_final.odb flow/scripts/flat_timing.tcl \
 		flow/constraints/mdet_top_func.sdc flow/constraints/mdet_top_shift.sdc

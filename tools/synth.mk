@@ -44,18 +44,24 @@ build/top/synth/mdet_top.v: $(call stamp,top_synth)
 synth-tile: build/tile/synth/mdet_tile.v
 synth-top: build/top/synth/mdet_top.v
 
-# equivalence of a level's netlist with its RTL
-# The physical flow names its last netlist here, such as build/tile/route/netlist.v.
+# equivalence of a level's netlists with its RTL
+# The synthesized netlist is proved against the RTL with registers free, since synthesis merges and renames
+# registers, and the layout's netlist (NETLIST) against the synthesized one register by register, where the copies
+# that the flow makes of each clock gate are allowed. Together the two cover the layout against the RTL.
 TILE_NETLIST ?= build/tile/synth/mdet_tile.v
 TOP_NETLIST ?= build/top/synth/mdet_top.v
 
+# one proof: $(call equiv_run,KIND,LEVEL,NETLIST,WORK,RTL)
+equiv_run = tclsh tools/eqcheck/job.tcl $(1) $(2) $(3) build/$(2)/synth $(4) $(5) > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }; \
+	cd "$$(realpath $(4))" && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
+
 equiv-tile: build/tile/synth/mdet_tile.v $(TILE_NETLIST)
-	tclsh tools/eqcheck/job.tcl tile $(TILE_NETLIST) build/tile/synth build/tile/eqcheck $(TILE_RTL) > build/tile/eqcheck.log 2>&1 || { tail -20 build/tile/eqcheck.log; exit 1; }
-	cd "$$(realpath build/tile/eqcheck)" && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
+	$(call equiv_run,rtl,tile,build/tile/synth/mdet_tile.v,build/tile/eqcheck,$(TILE_RTL))
+	$(call equiv_run,layout,tile,$(TILE_NETLIST),build/tile/eqcheck-layout,$(TILE_RTL))
 
 equiv-top: build/top/synth/mdet_top.v $(TOP_NETLIST)
-	tclsh tools/eqcheck/job.tcl top $(TOP_NETLIST) build/top/synth build/top/eqcheck $(TOP_RTL) > build/top/eqcheck.log 2>&1 || { tail -20 build/top/eqcheck.log; exit 1; }
-	cd "$$(realpath build/top/eqcheck)" && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
+	$(call equiv_run,rtl,top,build/top/synth/mdet_top.v,build/top/eqcheck,$(TOP_RTL))
+	$(call equiv_run,layout,top,$(TOP_NETLIST),build/top/eqcheck-layout,$(TOP_RTL))
 
 # sign-off checks that need only the sources
 SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,mutants,coverage

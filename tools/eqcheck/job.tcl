@@ -1,8 +1,14 @@
-# tclsh tools/eqcheck/job.tcl LEVEL NETLIST SYNTH WORK RTL..
-lassign $argv level netlist synth work
-set sources [lrange $argv 4 end]
+# tclsh tools/eqcheck/job.tcl KIND LEVEL NETLIST SYNTH WORK RTL..
+# KIND rtl proves the synthesized NETLIST against the RTL, with registers free. KIND layout proves the layout's
+# NETLIST against the synthesized one in SYNTH, register by register, with the flow's copies of clock gates allowed;
+# the two proofs together cover the layout against the RTL.
+lassign $argv kind level netlist synth work
+set sources [lrange $argv 5 end]
 set top mdet_$level
 set here [file dirname [file normalize [info script]]]
+if {$kind ni {rtl layout}} {
+  error "unknown kind $kind, expected rtl or layout"
+}
 
 # every threshold flavour that repair may use, and the SRAMs at the top
 set nldm $env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -34,21 +40,25 @@ if {$level eq "top"} {
 exec gatesyn ref {*}$options {*}$sources >@stdout 2>@stderr
 
 # netlist copy with the scan outputs turned into inner wires
-set file [open $netlist]
-set text [read $file]
-close $file
-if {![regexp -indices {module\s+\S+\s*\(([^;]*)\)\s*;} $text -> span]} {
-  error "$netlist: no module header"
+proc without_scan_out {netlist} {
+  set file [open $netlist]
+  set text [read $file]
+  close $file
+  if {![regexp -indices {module\s+\S+\s*\(([^;]*)\)\s*;} $text -> span]} {
+    error "$netlist: no module header"
+  }
+  set ports [lmap port [split [string range $text {*}$span] ,] { string trim $port }]
+  if {"scan_out" ni $ports} {
+    error "$netlist: no port scan_out"
+  }
+  set ports [lsearch -all -inline -not -exact $ports scan_out]
+  set text [string replace $text {*}$span [join $ports ", "]]
+  if {![regsub {\moutput(\s+\[\d+:\d+\])?\s+scan_out\s*;} $text {wire\1 scan_out;} text]} {
+    error "$netlist: no declaration of scan_out"
+  }
+  return $text
 }
-set ports [lmap port [split [string range $text {*}$span] ,] { string trim $port }]
-if {"scan_out" ni $ports} {
-  error "$netlist: no port scan_out"
-}
-set ports [lsearch -all -inline -not -exact $ports scan_out]
-set text [string replace $text {*}$span [join $ports ", "]]
-if {![regsub {\moutput(\s+\[\d+:\d+\])?\s+scan_out\s*;} $text {wire\1 scan_out;} text]} {
-  error "$netlist: no declaration of scan_out"
-}
+set text [without_scan_out $netlist]
 
 # tile scan inputs on the port bits
 # The tiles' scan_in pins are tied to scan_in[2i +: 2] as in the RTL, because the black-boxed tiles make them
@@ -85,11 +95,19 @@ set file [open $work/in/netlist.v w]
 puts -nonewline $file $text
 close $file
 
+# synthesized netlist as the golden of the layout proof
+if {$kind eq "layout"} {
+  set file [open $work/in/golden.v w]
+  puts -nonewline $file [without_scan_out $synth/$top.v]
+  close $file
+}
+
 # job file
-set file [open $here/$level.yaml.in]
+set file [open $here/[expr {$kind eq "layout" ? "layout" : $level}].yaml.in]
 set job [read $file]
 close $file
 set quoted [join [lmap library $libraries { string cat ' $library ' }] ", "]
 set file [open $work/job.yaml w]
-puts -nonewline $file [string map [list @LIBERTY@ $quoted] $job]
+set clocks [expr {$level eq "top" ? "'clk_core', 'clk_cfg'" : "'clk_core'"}]
+puts -nonewline $file [string map [list @LIBERTY@ $quoted @TOP@ $top @CLOCKS@ $clocks] $job]
 close $file

@@ -1,17 +1,22 @@
 # repair on the extracted routes
-# The routed top is extracted, repaired for setup and hold and routed again where cells changed, first under the
+# The routed level is extracted, repaired for setup and hold and routed again where cells changed, first under the
 # mission constraints, read again for the port budgets of the built tree, then for hold under the shift mode's.
+# The tile is placed with scan_en free, so its mission constraints come from MISSION_SDC, which holds scan_en at 0
+# as sign-off does; the scan flip-flops' setup then counts the arcs with the scan input off.
 set ::clock_tree_built 1
 set extraction [list -ext_model_file $::env(RCX_RULES)]
-read_sdc $::env(MODE_SDC)
+set mission_sdc [expr {[info exists ::env(MISSION_SDC)] ? $::env(MISSION_SDC) : $::env(MODE_SDC)}]
+read_sdc $mission_sdc
 set design [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)]
 repair_routed_timing -hold_margin 5 -extract_args $extraction -design_args $design
 
 extract_parasitics {*}$extraction
 source [file join [file dirname [file normalize [info script]]] ../../flow/scripts/clock_gate_setup.tcl]
 
-read_sdc $::env(SHIFT_SDC)
-repair_routed_timing -hold_margin 5 -skip_design -extract_args $extraction
+if {[info exists ::env(SHIFT_SDC)]} {
+  read_sdc $::env(SHIFT_SDC)
+  repair_routed_timing -hold_margin 5 -skip_design -extract_args $extraction
+}
 
 read_sdc $::env(MODE_SDC)
 
