@@ -11,7 +11,8 @@ import sys
 from collections import defaultdict
 
 # targets of the specification
-TILE_UTILIZATION_MAX_PCT = 68.0
+TILE_UTILIZATION_PCT = 68.0
+TILE_UTILIZATION_TOLERANCE_PCT = 1.0
 CHANNEL_MAX_UM = 12.0
 CHAIN_MAX_FLOPS = 3000
 TILE_CHAINS = 2
@@ -394,7 +395,9 @@ def main():
                 max(row[2] for row in design["rows"]), max(row[1] for row in design["rows"]) + 0.27)
         area = sum(masters[component["master"]]["size"][0] * masters[component["master"]]["size"][1] for component in components.values())
         utilization = 100.0 * area / ((core[2] - core[0]) * (core[3] - core[1]))
-        failures.check("tile utilization", utilization <= TILE_UTILIZATION_MAX_PCT, f"{utilization:.1f}% of the core, limit {TILE_UTILIZATION_MAX_PCT:.0f}%")
+        # The outline is drawn for the placed tile at the target, so a tile well under it fails as well as one over it.
+        failures.check("tile utilization", abs(utilization - TILE_UTILIZATION_PCT) <= TILE_UTILIZATION_TOLERANCE_PCT,
+                       f"{utilization:.1f}% of the core, target {TILE_UTILIZATION_PCT:.0f}% within {TILE_UTILIZATION_TOLERANCE_PCT:.0f} point")
 
     # macros: inside the die, apart, and pins facing their logic
     macros = {name: component for name, component in components.items() if masters[component["master"]]["class"] == "BLOCK"}

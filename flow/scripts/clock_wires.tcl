@@ -16,3 +16,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 puts "SRAM clock pins taken off the tree: [expr {[llength $::sram_clock_pins] / 2}]"
+
+# clock gates in local groups
+if {[info exists ::env(CLOCK_GATE_GROUP)] && $::env(CLOCK_GATE_GROUP) ne ""} {
+  source [file join [file dirname [file normalize [info script]]] clock_gate_split.tcl]
+}

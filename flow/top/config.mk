@@ -24,7 +24,7 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(foreach sram,$(SRAMS),$(PLATFO
 # The outline is 1.25 to 1 and holds the west band, the 4 x 4 tile array with its spine and the east band with the keep-out.
 export DIE_AREA = 0 0 464.4 371.52
 export CORE_AREA = 1.08 1.08 463.32 370.44
-export TOP_WEST_BAND = 76
+export TOP_WEST_BAND = 86
 export TOP_CHANNEL = 10
 export TOP_EDGE_MARGIN = 4
 export TOP_SRAM_GAP = 5
@@ -47,8 +47,10 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/place_report.tcl
 
 # clock tree
 # The tree builder balances each tile's clock pin against the tile's own insertion delay from its timing view, so
-# the pin is driven early by that much. The SRAMs' clock pins join the register tree after it is built.
+# the pin is driven early by that much. Each clock gate is first copied for every group of at most 32 registers, as
+# in the tile. The SRAMs' clock pins join the register tree after it is built.
 export PRE_CTS_TCL = $(PROJECT)/flow/scripts/clock_wires.tcl
+export CLOCK_GATE_GROUP = 32
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/scripts/cts_repair.tcl
 export MODE_SDC = $(PROJECT)/build/top/flow.sdc
