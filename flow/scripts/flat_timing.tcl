@@ -4,7 +4,7 @@
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set platform $::env(PLATFORM_DIR)
-set suffix [dict get {slow SS fast FF} $corner]
+set suffix [dict get {slow SS typical TT fast FF} $corner]
 set nldm $platform/lib/NLDM
 
 foreach name {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF MODE_SDC_FILE} {
@@ -33,6 +33,26 @@ link_design mdet_top
 
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC_FILE)
+
+# test enables in the shift mode
+# The timer passes no clock edge through a clock gate whose test enable is held at 1, so with scan_en held by case
+# analysis every register behind a gate would go untimed in the shift mode. The case is moved from the port to the
+# test enables of the scan flip-flops, and the gates' test enables are left free.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables {}
+  foreach pin [get_pins -hierarchical */SE] {
+    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend scan_enables $pin
+    }
+  }
+  if {![llength $scan_enables]} {
+    puts "FLAT FAIL $mode $corner: no scan flip-flop test enables"
+    exit 1
+  }
+  set_case_analysis 1 $scan_enables
+  puts "flat shift mode: test enables of [llength $scan_enables] scan flip-flops held at 1"
+}
 read_spef $::env(TOP_SPEF)
 set tiles [get_cells -filter "ref_name == mdet_tile" *]
 if {[llength $tiles] != 16} {
@@ -72,16 +92,73 @@ foreach {name pins} [list stall $stall_pins broadcast $broadcast_pins] {
   }
 }
 
-# skew of clk_core over the registers of both levels, from the earliest and latest arrival
+# skew of clk_core over the registers of both levels
+# The skew is the spread of the tree's own arrivals at every register and SRAM clock pin of both levels, without
+# the derates, as sign-off measures it within a level. The spread with the early and late derates, which every
+# timing check applies on top, is reported beside it.
 with_output_to_variable latencies {report_clock_latency -clock clk_core}
-if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n\s*([-0-9.]+) skew} $latencies -> earliest latest skew]} {
+if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n\s*([-0-9.]+) skew} $latencies -> earliest latest spread]} {
   puts $latencies
   puts "FLAT FAIL $mode $corner: no rising latency of clk_core"
   exit 1
 }
-figure $report clock_earliest_ps $earliest
-figure $report clock_latest_ps $latest
-figure $report clock_skew_ps $skew
+figure $report derated_earliest_ps $earliest
+figure $report derated_latest_ps $latest
+figure $report derated_spread_ps $spread
+
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set classes {top {} tile {} sram {}}
+foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
+  if {"clk_core" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} {
+    continue
+  }
+  set name [get_full_name $pin]
+  set ref [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match fakeram* $ref]} {
+    dict lappend classes sram $pin
+  } elseif {[string match ICG* $ref] || $ref eq "mdet_tile"} {
+    continue
+  } elseif {[regexp -all {/} $name] == 2} {
+    dict lappend classes tile $pin
+  } elseif {[regexp -all {/} $name] == 1} {
+    dict lappend classes top $pin
+  } else {
+    puts "FLAT FAIL $mode $corner: clock pin [get_full_name $pin] in neither level"
+    exit 1
+  }
+}
+set all_low 1e30
+set all_high -1e30
+dict for {class pins} $classes {
+  if {![llength $pins]} {
+    puts "FLAT FAIL $mode $corner: no $class clock pins"
+    exit 1
+  }
+  set low 1e30
+  set high -1e30
+  set sum 0.0
+  foreach pin $pins {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
+      puts "FLAT FAIL $mode $corner: no arrival of clk_core at [get_full_name $pin]"
+      exit 1
+    }
+    set low [expr {min($low, $early)}]
+    set high [expr {max($high, $late)}]
+    set sum [expr {$sum + ($early + $late) / 2.0}]
+  }
+  figure $report ${class}_clock_pins [llength $pins]
+  figure $report ${class}_earliest_ps [format %.1f $low]
+  figure $report ${class}_latest_ps [format %.1f $high]
+  figure $report ${class}_mean_ps [format %.1f [expr {$sum / [llength $pins]}]]
+  set all_low [expr {min($all_low, $low)}]
+  set all_high [expr {max($all_high, $high)}]
+}
+figure $report clock_earliest_ps [format %.1f $all_low]
+figure $report clock_latest_ps [format %.1f $all_high]
+figure $report clock_skew_ps [format %.1f [expr {$all_high - $all_low}]]
 close $report
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
