@@ -65,6 +65,11 @@ check-routed-selftest:
 	@$(call routed_case,unparsed,tile_unparsed.txt,top.txt,pending,fail,^FAIL tile report: unparsed line 17)
 	@$(call routed_case,absent,absent.txt,top.txt,pending,fail,^FAIL tile report: cannot read)
 
+# proof that no symbol pair is accepted while the symbol buffer is in reset, with resets of the minimum length
+.PHONY: formal
+formal:
+	bash tests/formal/run.sh $(CHECKS_DIR)/formal
+
 # constraints and taps of the placed levels
 .PHONY: early-tile early-top
 early-tile: $(tile_results)/3_place.odb
@@ -152,7 +157,7 @@ signoff-top: final-top
 # Sign-off from a clean checkout, outside CI: both levels to GDS with their views, both whole runs and the checks
 # that the command does not make. Every step runs even after a failure, and the target fails if any step did.
 signoff_steps := final-tile views-tile final-top views-top handoff signoff-tile signoff-top flat-timing \
-	check-floorplan check-routed scan latency fourstate
+	check-floorplan check-routed scan latency fourstate resets formal
 signoff_logs := build/signoff/steps
 
 .PHONY: signoff
@@ -169,6 +174,6 @@ signoff:
 	! grep -q '^FAIL' $(signoff_logs)/summary.txt
 
 # CI runs the flow of both levels to GDS and holds it to the floorplan, routing, scan and constraint targets.
-CI_FLOW_STEPS = latency fourstate place-tile final-tile views-tile place-top check-floorplan final-top check-routed \
+CI_FLOW_STEPS = latency fourstate resets formal place-tile final-tile views-tile place-top check-floorplan final-top check-routed \
 	check-routed-selftest scan scan-selftest early-tile early-top
 CI_EARLY_STEPS =

@@ -137,10 +137,17 @@ Bits         Field
 
 Label bits 0 to 5 are the I label and 6 to 11 the Q label, bit 0 the least
 significant. LLRs of label bits at or above m = order code + 2 in their half
-are 0. The buffer holds between 256 and 514 words, depending on how full the
-drain bank is when the fill bank fills. A word stays in the buffer while
-``llr_ready`` is 0, and the detector stalls when the fill bank has at most one
-free word; no word is ever lost.
+are 0.
+
+The LLR buffer has a fill bank and a drain bank of 256 words each, and it
+reads up to three words of the drain bank ahead of the port. The word at the
+head of these three drives ``llr_data``. A word stays in the buffer while
+``llr_ready`` is 0, and no word is ever lost, because the detector stalls when
+the fill bank holds 255 words while the drain bank still holds unread words.
+With ``llr_ready`` held at 0 the buffer therefore stops the detector at 259 to
+513 words: 255 in the fill bank, 1 to 255 unread in the drain bank and three
+read ahead. A buffer that fills from empty with ``llr_ready`` at 0 stops it at
+exactly 259 words, which ``LLR_WORDS`` shows.
 
 Registers
 ---------
@@ -200,8 +207,16 @@ Reset              Minimum length  Effect
                    cycles          any AXI4-Lite transfer without a response.
                                    The core runs on; frames already started
                                    keep their sampled shift, and later frames
-                                   sample the reset value 0.
+                                   sample the reset value 0 (see below).
 =================  ==============  =============================================
+
+A register reset reaches the frames as a ``CONFIG`` write does. A frame whose
+first pair was read before ``rst_cfg_n`` falls keeps its shift. A frame whose
+first pair is transferred at ``sym_*`` 8 or more ``clk_core`` cycles (4
+``clk_cfg`` cycles) after the fall samples 0, because ``CONFIG`` takes its reset
+value at the first ``clk_cfg`` edge after the synchronizer and the core copies
+it one ``clk_cfg`` cycle later. For a frame between these, either value may
+apply.
 
 The core's minimum length covers the two synchronizer stages, the top's reset
 register, the tile's reset register and one cycle in which every register that

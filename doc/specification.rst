@@ -432,3 +432,25 @@ write whole words, since the kit's model ORs writes and ``fakeram7_64x256``
 ships only a stub. A ping-pong bank is either the fill bank (written) or the
 drain bank (read), never both. The SRAM views are typical-only, so their arcs
 carry a 10% derate, and every figure that rests on them is an estimate.
+
+Lint
+----
+
+The RTL is linted by the simulator with every warning on. Two patterns in it
+are intended and stand as written.
+
+The three-word output queue of the LLR buffer and the weight tables of the
+tile are unpacked arrays named ``entry``. Each element is driven by one
+continuous assignment from a register in its own generate block, which runs on
+the block's own clock gate. Every element therefore has exactly one driver,
+and a warning of multiple drivers on ``u_llr_buffer.entry`` or
+``u_weights.entry`` comes from a lint that counts drivers per array rather
+than per element.
+
+``llr_valid`` is the AND of the queue's head flag and the east-edge reset
+synchronizer. The AND is not redundant. The head flag is cleared by the core
+reset, which reaches the LLR buffer one register after the synchronizers, so
+the flag can still be set in the first two cycles in which the interface
+specification (section Resets) requires ``llr_valid`` to be 0. The AND holds
+the port at 0 in those cycles. The ``reset_core`` run, which resets the core
+with words waiting at the port, covers it.

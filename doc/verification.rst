@@ -253,3 +253,343 @@ Top, routed, bits 0 and 1 of ``bc_data`` at        not equal (exit 1), first at 
 Top, routed, tile ``scan_in`` pins left on the     not equal (exit 1), first at        68 s
 chains                                             ``g_tile[1].u_tile.scan_in[1]``
 =================================================  ==================================  ======
+
+Resets
+------
+
+Each reset port reaches the logic through a two-stage synchronizer of its own
+clock. The core reset has three (``u_core_reset_sync`` for the logic,
+``u_west_reset_sync`` and ``u_east_reset_sync`` for the ready and valid
+outputs at the west and east edges), and the register file has one. The
+rules that a testbench must hold are those of the interface specification,
+section Resets, and of the specification, section Clocks, resets and modes.
+They are tested by three runs of the top-level testbench, by the four-state
+check and by a testbench of their own in ``tests/reset``.
+
+Window at the ports
+~~~~~~~~~~~~~~~~~~~
+
+Both testbenches count the window from the port. If the port is driven after
+edge E0 of its clock, edges E1 and E2 may still take a transfer, which is then
+discarded, and from E3 every ready and valid output of that port is 0. After
+the port rises behind edge R0, the outputs are 0 up to edge R2 and a transfer
+may be taken from R3 on. The reset testbench also checks the logic itself. No
+pair, beat, LLR word or AXI4-Lite transfer may be taken at an edge where the
+reset input of the unit behind the port (``u_sym_buffer``, ``u_chan_store``,
+``u_llr_buffer`` or ``u_regfile``) is low.
+
+When one of the three core synchronizers is forced a cycle late, the fall is
+taken to lie on the edge E1 in whose aperture it lands, and the window starts
+at E4. This is the reading under which the specification's statement that the
+synchronizers may differ by one cycle holds. The rise keeps the window above,
+since a late synchronizer only holds an output low for longer.
+
+Requirements and specification against runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs named ``reset_core``, ``reset_cfg`` and ``reset_both`` are those of the
+top-level testbench (``tb/mdet_tb.sv``). ``fourstate`` is the four-state
+check. The others are runs of ``make resets``.
+
+================================================================  ==========================================
+Statement                                                         Runs
+================================================================  ==========================================
+What a reset of one clock domain alone does, core                 ``core_mid``, ``reset_core``
+What a reset of one clock domain alone does, register file        ``cfg_mid``, ``reset_cfg``
+No port accepts a transfer while the logic behind it is in        every run, by the window and the unit
+reset, and ready and valid outputs are 0 in the window            resets, ``orders`` with late synchronizers
+A transfer in the two cycles before the logic enters reset may    ``core_mid``, ``orders`` (pairs taken then
+be accepted and is then discarded                                 have no LLR word)
+Each reset alone in mid-traffic                                   ``core_mid``, ``cfg_mid``, ``reset_core``,
+                                                                  ``reset_cfg``
+An access in the first cycle after each reset ends, symbol,       ``first_cycle``
+channel, LLR and register ports, and acceptance as soon as
+the ready output rises
+Minimum lengths (8 ``clk_core``, 4 ``clk_cfg`` cycles), alone,    ``min_core_*``, ``min_cfg_*``,
+from a random start state                                         ``fourstate`` (unknown start)
+Minimum lengths together, and held together the resets act as     ``min_both_*``, ``first_cycle``,
+each alone                                                        ``reset_both``
+Each cycle of a transfer between the clocks                       ``sweep_shift`` (CONFIG to the frame's
+                                                                  shift), ``sweep_counters`` (counters to
+                                                                  a register read)
+The port synchronizers may differ from the core's by one cycle    ``orders``
+at an edge of ``rst_core_n``
+Core reset empties the buffers and the pipeline                   ``core_mid``, ``orders``, ``reset_core``
+Both sets become unloaded, set 0 is current                       ``core_mid``
+Counters clear and read 0 while the core is in reset              ``core_mid``, ``sweep_counters``
+Pair numbering restarts at 0                                      every run, by the tag of each LLR word
+The channel SRAM keeps its contents                               ``core_mid``, ``orders``
+The held low half of a channel word is cleared                    ``core_mid``
+The register file is untouched by the core reset                  ``core_mid``, ``reset_core``
+Register reset clears ``CONFIG`` and ``SCRATCH``                  ``cfg_mid``, ``first_cycle``,
+                                                                  ``min_*``, ``reset_cfg``
+Register reset ends any AXI4-Lite transfer without a response     ``cfg_mid``, ``reset_cfg``, ``reset_both``
+The core runs on through a register reset                         ``cfg_mid``
+Started frames keep their shift, later frames sample 0            ``cfg_mid``, ``sweep_shift``
+Stall registers 0 in reset, clock gates enabled by the reset      ``min_*`` (from a random state)
+No control output is unknown after reset                          ``fourstate``, every four-state run
+================================================================  ==========================================
+
+The reset testbench
+~~~~~~~~~~~~~~~~~~~
+
+``tests/reset/reset_tb.sv`` takes its expected LLR words from three files in
+``tests/cases/reset``, which ``tests/reset/gen_pool.py`` writes from the
+reference model. They hold ten block contents (blocks 0 to 5, block 2 again
+with new contents, block 14, and block 15 written once with its low halves of
+word 0 cleared and once with a stale low half), 48 pairs for each and the 24
+LLRs of every pair for each of the 16 shifts. A word is checked against its
+pair's LLRs for the shifts that its frame may take, its tag against the pair's
+number since the last core reset, and its order code and last flag against
+the pair. Every word of a frame must match one and the same shift. The
+register reads compare exactly, or within stated bounds for the counters.
+
+====================  =========================================================================
+Run                   Contents
+====================  =========================================================================
+``core_mid``          Core reset with LLR words held in the buffer, a ``SCRATCH`` write whose
+                      response comes in the reset and ``LLR_WORDS`` read in it. Block 2 is then
+                      rewritten, block 15 gets only a high half for word 0, and pairs on the
+                      kept and the new blocks must give exact words. A second core reset lands in
+                      block loads while channel beats flow and ``ID``, ``CONFIG`` and
+                      ``SCRATCH`` are read without a pause.
+``cfg_mid``           Register reset inside a 40-pair frame with a write and a read left
+                      unanswered. The frame keeps shift 7, later frames take 0, ``sym_ready``
+                      stays 1 and pairs and words pass during the reset. A second register
+                      reset follows a write address without its data, which must be forgotten.
+``first_cycle``       Pairs, beats and AXI4-Lite requests held through a reset and offered in
+                      the first free cycle, for each reset and for both together, with
+                      ``llr_ready`` raised in that cycle. A pair must be taken within 4 edges
+                      and a beat within 8 edges of the first free edge, a register access
+                      within 2 ``clk_cfg`` cycles. The interface sets no figure for this.
+``sweep_shift``       Register reset fall at every core edge from 16 before to 12 after the
+                      first pair of a frame, with 9 in ``CONFIG``. Then a core reset at every
+                      edge from 3 before to 8 after the first pair of a four-pair frame, with
+                      ``CONFIG`` rewritten in the reset.
+``sweep_counters``    Core reset fall at every edge from 4 before to 5 after the acceptance of
+                      an ``LLR_WORDS`` read, its release around an ``EMPTY_SLOTS`` read, and a
+                      register reset at every cfg edge from 3 before to 3 after an
+                      ``LLR_WORDS`` read.
+``orders``            64 core resets of minimum length, one for each choice of on time or one
+                      cycle late for each of the three core synchronizers at the fall and at the
+                      rise, with pairs, beats and LLR words offered across each edge.
+``min_*``             Two-state random start of the design with each reset at its minimum
+                      length: ``min_both_*`` together (five seeds and three offsets),
+                      ``min_core_*`` the register reset at time 0 and the core reset 21 edges
+                      later, ``min_cfg_*`` the other way round. Registers and traffic follow.
+====================  =========================================================================
+
+The design's own assertions are off in the ``min_*`` runs until both resets
+have been seen, because a random state can break them in the cycles before the
+synchronizers settle. A late synchronizer is made by forcing its first stage
+to the old value over the first edge that samples the new one.
+
+``make resets`` runs all fifteen, one after another on three threads, and prints
+``PASS resets NAME`` or ``FAIL resets NAME`` for each, then a line with the
+counts. A run passes only if it exits 0 and ends with its own ``PASS`` line,
+so a missing pool file, a compile error or a run past ``RESETS_TIMEOUT``
+(120 s) fails it. The runs and their logs stay in ``build/checks/resets``.
+
+Results
+~~~~~~~
+
+``make resets`` on this RTL: 14 runs pass and ``sweep_shift`` fails, in 6 s in
+all. The top-level runs ``reset_core``, ``reset_cfg`` and ``reset_both`` pass
+with seed 1.
+
+===================  ============================================================
+Item                 Figure
+===================  ============================================================
+First free cycle     a pair and a beat held or offered in it are taken 2 edges
+                     later, every register request at the first free edge
+Counter read, core   ``LLR_WORDS`` reads 0 when the port is first sampled low 2
+reset fall           or more edges before the read, and 6 (the count) from 1 on
+Register reset       the read is dropped when the port fell 4 or more edges
+across a read        before its acceptance, and answered from 2 edges before on
+Orders               all 64 pass, with the outputs inside the window above
+Register reset       a frame keeps shift 9 when its first pair was taken up to
+across the shift     3 edges after the register port fell, and takes 0 from 4
+                     edges after on
+===================  ============================================================
+
+The last row is a miss. A pair is read from the second cycle after its
+transfer, so a first pair taken 3 edges after the fall is read at least
+5 ``clk_core`` edges after it, when the register file is already in reset. The frame should then take the reset value 0. ``CONFIG`` clears only at
+the first ``clk_cfg`` edge that sees the synchronized reset, and the core
+copies it without the mask that the counters get, so a frame that starts in
+the first cycle of the register reset takes the old shift. ``sweep_shift``
+fails on it and stays in.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each change below was made to a copy of the RTL outside the checkout and run
+with the named run. All were found.
+
+=====================================================  ==============  =============================================
+Change                                                 Run             First check that failed
+=====================================================  ==============  =============================================
+``sym_ready`` without the west synchronizer            ``core_mid``,   core port active in reset
+                                                       ``orders``
+``ready_q`` of the symbol buffer resets to 1           first_cycle     pair taken while the symbol buffer is in
+                                                                       reset, then wrong tags and LLRs
+``ready_q`` of the symbol buffer without reset         ``core_mid``    unknown core port control after reset
+``ready_q`` of the channel store resets to 1           first_cycle     beat taken while the channel store is in
+                                                                       reset, then wrong LLRs
+``llr_valid`` without the east synchronizer            ``core_mid``    core port active in reset
+LLR port pops without ``llr_ready``                    ``core_mid``    LLR word changed while ``llr_ready`` was 0
+``head_valid`` of the LLR buffer without reset         ``min_both_4``  word taken while the LLR buffer is in reset
+                                                                       (seed 1 does not find it)
+LLR buffer drain count kept over reset                 ``core_mid``    unknown core port control after reset
+``axil_awready`` without the register reset            first_cycle     AXI port active in reset, AXI transfer while
+                                                                       the register file is in reset
+``aw_open`` without reset                              ``core_mid``    unknown AXI control after reset
+Write response pending after reset                     ``cfg_mid``     write response with no write outstanding
+Read data pending after reset                          ``cfg_mid``     read data with no read outstanding
+``SCRATCH`` kept over the register reset               ``cfg_mid``     ``SCRATCH`` read after reset
+Held write address kept over the register reset        ``cfg_mid``     unknown AXI control after reset
+``LLR_WORDS`` without the core synchronizer mask       sweep_counters  ``LLR_WORDS`` read 2 edges into the reset
+Register file reset by the core reset as well          ``core_mid``    ``LLR_WORDS`` read outside the reset,
+                                                                       ``CONFIG`` read, LLRs with shift 0
+Held low half kept over the core reset                 ``core_mid``    LLRs of block 15
+Pair numbering kept over the core reset                ``core_mid``    unknown control, design assertions
+Shift copied at every pair                             ``cfg_mid``     LLRs of the frame across the reset
+``frame_first`` kept over the core reset               sweep_shift     LLRs after a core reset inside a frame
+Counters kept over the core reset                      sweep_counters  ``EMPTY_SLOTS`` read after the release
+``sym_ready`` also gated by the register reset         ``cfg_mid``     the core did not run on
+Load sequence state kept over the core reset           ``core_mid``    LLRs of the first pair after the reset
+=====================================================  ==============  =============================================
+
+Not covered
+~~~~~~~~~~~
+
+These checks of the reset testbench were not seen to fail: the bounds on
+acceptance after the first free edge, the check that outputs are not unknown
+with valid data (left to ``fourstate``), the order of outcomes along the
+shift sweep, the value of an answered read across a register reset, and the
+testbench's own timing preconditions (an offer made in its planned cycle, one
+reset window in each ``min_*`` run, empty slots before each release point).
+A beat taken in the two cycles before a reset may or may not be written, so
+the runs send such beats only to a block that no pair uses, and that outcome
+is not checked. The synchronizers' structure (two flip-flops, no
+asynchronous clear, nothing else on their output) is seen only through the
+port timing and the scan trace. Every run uses one seed, the two-state runs
+five seeds for both resets together and two for each order alone, and
+``head_valid`` without its reset shows that one random start finds a missing
+reset only by chance. No gate-level netlist is run.
+
+Mutants
+-------
+
+Sign-off's mutant check runs the testbench against mutants drawn from the
+RTL. Three of them survived the whole run whole-3. Two are caught by the
+testbench now, and the third changes no port under any stimulus that the
+interface specification allows, which a proof shows.
+
+=================  ==========================================  ============================================
+Mutant             Change                                      Answered by
+=================  ==========================================  ============================================
+LLR read-ahead     ``mdet_llr_buffer.sv:32``, queue limit of   ``backpressure``, with the read-ahead fixed
+                   ``read_en`` at 2 instead of 3               in the interface specification (LLR words)
+Line order         ``mdet_min_tree.sv:34``, ``~lower[2]``      ``orders``, phase ``line order``, with
+                   stuck at 1 in the stream-1 minimum of       stimulus found on the model
+                   I-label bit 2, value 0
+Symbol port reset  ``mdet_sym_buffer.sv:41``, reset of         the proof of ``tests/formal/run.sh``
+                   ``port_push`` lost
+=================  ==========================================  ============================================
+
+The figures below come from sign-off's mutant check with its own draw, in
+the whole run whole-3 and in a run of ``signoff run signoff/mdet_top.toml
+--only lock,design,bench,mutants`` on the testbench and cases described here.
+Every bench run passed in both.
+
+==============================  ===================  ===================
+Draw                            whole-3              These tests
+==============================  ===================  ===================
+All modules, caught of 30       28 (93.3%)           30 (100%)
+Control logic, caught of 20     19 (95%)             19 (95%)
+Survivors                       11, 24, 101          101
+==============================  ===================  ===================
+
+Mutant 101 stays a survivor of sign-off's own check, which does not know the
+minimum reset length of the interface specification. The proof below answers
+it.
+
+LLR read-ahead
+~~~~~~~~~~~~~~
+
+With a queue of two words the LLR port still delivers every word in order and
+the buffer still stalls in time, so only its size tells the mutant apart. The
+interface specification now gives the three words read ahead of the port and
+the size of a buffer that fills from empty with ``llr_ready`` at 0, and both
+fills of the ``backpressure`` run check that ``LLR_WORDS`` is exactly 259.
+On a copy of the RTL with the mutant both reads give 258 and the run fails.
+
+Line order
+~~~~~~~~~~
+
+For each stream-1 label bit and value the minimum tree takes the least of up
+to four lines of the grid (columns for the I label, rows for the Q label). The
+mutant shows only when line 0 wins, line 3 comes second below lines 1 and 2,
+and all four lines share the bit value. That leaves the other minimum at
+``MAX``, so the LLR saturates unless the shift is large. Such cases are rare
+in plain traffic, because line 0 is nearest only at the edge of the
+constellation and line 3 beats lines 1 and 2 only through the weights.
+
+The ``line order`` phase of the ``orders`` run writes four blocks of uniform
+random 12-bit matrices, shifts and tables (blocks 10 to 13) and draws received
+pairs uniformly over the 12-bit range, with order codes 1 to 7 and shifts 13,
+14 and 15. The case generator keeps a draw when it adds a case in which an
+LLR would change if the runner-up line won. It draws at least 4,000 pairs and
+goes on until every one of the 12 (winner, runner-up) orders of four lines has
+been kept in both halves, and it stops with an error after 20,000. On a copy
+of the RTL with the mutant in that one minimum, five words of the phase carry
+a wrong LLR 2 and the run fails.
+
+==============================  ====================================
+Item                            Value
+==============================  ====================================
+Draws                           6,878
+Pairs kept                      228, in three frames
+Cases                           367 (half, bit, value, winner,
+                                runner-up and chosen lines)
+Cycles of the ``orders`` run    15,798, of which the phase takes
+                                4,380
+==============================  ====================================
+
+Symbol port reset
+~~~~~~~~~~~~~~~~~
+
+``port_push`` is loaded with ``transfer && change_offered`` outside reset and
+with 0 in reset. Both are equal in every reset cycle if no pair is taken while
+the symbol buffer is in reset, and then the reset of ``port_push`` (and that
+of ``port_valid``) changes nothing. The buffer's reset is one register behind
+the west-edge synchronizer that gates ``sym_ready``, so a port reset of one
+cycle would open ``sym_ready`` in the cycle in which the buffer is in reset.
+A port reset of two cycles or more keeps it closed, and the interface
+specification asks for eight.
+
+``tests/formal/sym_reset.sby`` proves the property by k-induction on
+``mdet_top`` as written, with the symbol buffer, the four reset synchronizers
+and the top's own registers kept, and every other unit, clock gate and SRAM
+cut out, so that their outputs are free. The symbol buffer's own assertions
+are removed, since its inputs from the cut units are free too. The bound
+module ``tests/formal/sym_reset_property.sv`` assumes a first reset and every
+later reset of at least the minimum length, and asserts that
+``sym_valid && sym_ready`` is never 1 while the buffer's reset is low, from
+the third cycle on, when the synchronizers hold only samples of the port.
+Two covers show a pair taken two cycles before the buffer enters reset and a
+pair offered as it leaves reset. ``bash tests/formal/run.sh [OUT]`` runs the
+three tasks into ``OUT`` (``build/checks/formal``) and prints one line for
+each, and it fails unless each ends as expected.
+
+================  ===============================  ==========================================
+Task              Expected                         Result
+================  ===============================  ==========================================
+``proof``         pass, resets of 8 cycles         pass, k-induction
+``cover``         both covers reached              reached in steps 12 and 14
+``short_reset``   fail, resets of 1 cycle          fails in step 3
+================  ===============================  ==========================================
+
+The three tasks take 5 s together. On a copy of the RTL in which ``ready_q``
+keeps its value through reset, ``proof`` fails and the script exits 1.

@@ -59,6 +59,13 @@ START_CFG_RESET = 10
 EMPTY_BOUND = {1: 3, 2: 2, 3: 1}
 FIRST_LOAD_BOUND = 4
 
+# words in an LLR buffer that fills from empty with the port held: 255 in the
+# fill bank, one in the drain bank and three read ahead of the port
+LLR_FILL_FROM_EMPTY = 259
+
+# draws searched for the line-order pairs, at least and at most
+LINE_ORDER_DRAWS = (4000, 20000)
+
 
 def unsigned32(value):
     return value & 0xFFFFFFFF
@@ -304,6 +311,48 @@ def tuned_eshift(gain, order):
     bits, levels = model.order_size(order)
     amplitude = gain * (levels - 1) * 1.8 / 4
     return max(0, (int(amplitude * amplitude) // 12).bit_length() - 1)
+
+
+def any_block(rng):
+    """Block of uniform 12-bit matrices, shift and tables."""
+    h = [[(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(2)] for _ in range(2)]
+    w = [[(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(2)] for _ in range(2)]
+    tables = [[rng.randint(0, 4095) for _ in range(16)] for _ in range(2)]
+    return model.encode_block(h, w, rng.randint(8, 20), *tables)
+
+
+def line_order_cases(detail):
+    """Stream-1 LLRs that would change if the runner-up line won.
+
+    Each case is (half, bit, value, winner, runner-up, chosen lines). A line is
+    a column (I half) or a row (Q half) of the 4 x 4 grid, and its value is the
+    least tile minimum on it. Winner and runner-up are the two least values of
+    the chosen lines, each strictly below the next."""
+    tile = detail["tile_minimum"]
+    lines_of_half = ([min(tile[n], tile[n + 4], tile[n + 8], tile[n + 12]) for n in range(4)],
+                     [min(tile[4 * n:4 * n + 4]) for n in range(4)])
+    cases = []
+    for half, lines in enumerate(lines_of_half):
+        first = detail["first"][0][half]
+        for bit in range(detail["bits"]):
+            for value in range(2):
+                chosen = tuple(n for n in range(4) if (model.gray(first + n) >> bit) & 1 == value)
+                ranked = sorted(chosen, key=lambda n: (lines[n], n))
+                if len(ranked) < 2 or lines[ranked[0]] == lines[ranked[1]]:
+                    continue
+                if len(ranked) > 2 and lines[ranked[1]] == lines[ranked[2]]:
+                    continue
+                minima = list(detail["M1"][model.HALF_BITS * half + bit])
+                llr = model.llr_value(minima[1] - minima[0], detail["shift"])
+                minima[value] = lines[ranked[1]]
+                if model.llr_value(minima[1] - minima[0], detail["shift"]) != llr:
+                    cases.append((half, bit, value, ranked[0], ranked[1], chosen))
+    return cases
+
+
+def four_line_orders(cases, half):
+    """(winner, runner-up) orders seen in one half where all four lines were chosen."""
+    return len({(case[3], case[4]) for case in cases if case[0] == half and len(case[5]) == 4})
 
 
 def write_blocks(case, indices, **options):
@@ -570,6 +619,39 @@ def orders():
         case.data_pair(6 + (number // 5) % 4, rng.choice((3, 4)), number == 79,
                        rng.choice(("full", "full", "extreme")))
     case.wait_done()
+
+    # pairs drawn on the model are kept when they add a case in which an LLR
+    # tells the stream-1 tree's winning line from the runner-up, and shifts of
+    # 13 to 15 keep an LLR off its limit where all four lines share the bit
+    case.note("line order")
+    blocks = {index: any_block(rng) for index in range(10, 14)}
+    for index, words in blocks.items():
+        case.write_block(index, words)
+    case.wait_chan()
+    seen = set()
+    kept = {shift: [] for shift in (13, 14, 15)}
+    draws = 0
+    fewest, most = LINE_ORDER_DRAWS
+    while draws < fewest or min(four_line_orders(seen, half) for half in range(2)) < 12:
+        if draws == most:
+            raise ValueError(f"line order: {[four_line_orders(seen, half) for half in range(2)]} "
+                             f"of 12 orders of four lines after {draws} draws")
+        draws += 1
+        index = rng.choice(sorted(blocks))
+        order = rng.randrange(1, 8)
+        shift = rng.choice(sorted(kept))
+        y1, y2 = [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(2)]
+        sym = model.encode_symbol(y1, y2, order, index, 0)
+        cases = set(line_order_cases(model.detect_pair(sym, blocks[index], shift, 0))) - seen
+        if cases:
+            seen |= cases
+            kept[shift].append((y1, y2, order, index))
+    print(f"orders: {len(seen)} line-order cases from {sum(map(len, kept.values()))} of {draws} draws")
+    for shift, pairs in kept.items():
+        case.set_shift(shift)
+        for number, (y1, y2, order, index) in enumerate(pairs):
+            case.pair(y1, y2, order, index, number == len(pairs) - 1)
+        case.wait_done()
     case.read(LLR_WORDS, case.pairs)
     case.end()
     return case
@@ -734,14 +816,14 @@ def backpressure():
 
     # the fill bank closes the port whenever it is full and the drain bank is
     # not empty, so only a block longer than one bank's 256 slots shows that
-    # the detector has stopped, with 257 to 512 words in the LLR buffer, as
-    # many pairs in the symbol buffer and up to six between
+    # the detector has stopped, with the LLR buffer full from empty, up to 512
+    # pairs in the symbol buffer and up to six between
     case.note("full buffers")
     case.knobs(llr_ready=0)
     for number in range(1100):
         case.data_pair(5, rng.choice((3, 4)), number % 100 == 99, noise=0.2)
     case.emit(WAIT_BLOCKED, 2500 | (30000 << 32))
-    case.read_range(LLR_WORDS, 257, 512)
+    case.read_range(LLR_WORDS, LLR_FILL_FROM_EMPTY, LLR_FILL_FROM_EMPTY)
     case.emit(CHECK_SENT, 257 | (518 << 32) | (1 << 64))
     case.read_range(STALL_CYCLES, 0, 0x7FFFFFFF)
     case.idle(100)
@@ -764,7 +846,7 @@ def backpressure():
             block = 14
         case.data_pair(block, 4, number % 150 == 149, noise=0.2)
     case.emit(WAIT_BLOCKED, 2500 | (30000 << 32))
-    case.read_range(LLR_WORDS, 257, 512, relative=True)
+    case.read_range(LLR_WORDS, LLR_FILL_FROM_EMPTY, LLR_FILL_FROM_EMPTY, relative=True)
     case.idle(100)
     case.read_range(LLR_WORDS, 0, 0, relative=True)
     case.knobs(llr_ready=100)
