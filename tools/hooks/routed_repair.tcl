@@ -5,17 +5,27 @@
 # as sign-off does; the scan flip-flops' setup then counts the arcs with the scan input off.
 set ::clock_tree_built 1
 set extraction [list -ext_model_file $::env(RCX_RULES)]
+
+# The port budgets take the register nearest the mean clock arrival as their reference, so the routes are extracted
+# before the constraints are read. Read without wires, the reference moved every port path of route-13 by 7.9 ps.
+extract_parasitics {*}$extraction -for_timing
 set mission_sdc [expr {[info exists ::env(MISSION_SDC)] ? $::env(MISSION_SDC) : $::env(MODE_SDC)}]
 read_sdc $mission_sdc
-set design [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)]
-repair_routed_timing -hold_margin 5 -extract_args $extraction -design_args $design
 
-extract_parasitics {*}$extraction
+# Against sign-off, this extraction and timer read setup up to 9.4 ps and hold up to 6.0 ps better on some paths of
+# route-13 (runs/flow-signoff-gap.rst), so repair aims past both.
+set setup_margin 10
+set hold_margin 7
+set design [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)]
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extraction \
+  -design_args $design
+
+extract_parasitics {*}$extraction -for_timing
 source [file join [file dirname [file normalize [info script]]] ../../flow/scripts/clock_gate_setup.tcl]
 
 if {[info exists ::env(SHIFT_SDC)]} {
   read_sdc $::env(SHIFT_SDC)
-  repair_routed_timing -hold_margin 5 -skip_design -extract_args $extraction
+  repair_routed_timing -hold_margin $hold_margin -skip_design -extract_args $extraction
 }
 
 read_sdc $::env(MODE_SDC)
