@@ -458,7 +458,13 @@ def main():
         failures.check("SRAM orientation", not wrong, "SRAM pins face the logic" if not wrong else f"facing away: {wrong}")
 
         # keep-out
-        keepout = (die[2] - tile_width, die[1], die[2], die[1] + tile_height)
+        # The keep-out keeps the footprint that was published for the monitor, whatever the tile's size.
+        try:
+            keepout_width, keepout_height = (float(value) for value in settings["TOP_KEEPOUT"].split())
+        except (KeyError, ValueError):
+            failures.check("keep-out", False, "no TOP_KEEPOUT of width and height in the flow settings")
+            keepout_width, keepout_height = tile_width, tile_height
+        keepout = (die[2] - keepout_width, die[1], die[2], die[1] + keepout_height)
         inside = [name for name, component in components.items() if overlap(box_of(component, masters[component["master"]]), keepout)]
         rows_inside = [row for row in design["rows"] if overlap((row[0], row[1], row[2], row[1] + 0.27), keepout)]
         wires = [shape for shape in design["special"] if shape[0] in KEEPOUT_LAYERS and overlap(shape[1:], keepout)]

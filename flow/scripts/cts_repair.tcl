@@ -1,5 +1,6 @@
-# SRAM clock pins onto the register tree
-# Each SRAM takes the nearest leaf of its clock that drives registers and has no clock gate above it.
+# SRAM clock pins onto the trunk
+# Each SRAM takes the nearest net of its clock that feeds clock gates or registers and has no clock gate above it,
+# through a buffer of its own beside its pin, so that the long wire to the pin does not slow that net's other loads.
 proc clock_driver {net} {
   foreach term [$net getITerms] {
     if {[$term getIoType] eq "OUTPUT"} {
@@ -9,51 +10,50 @@ proc clock_driver {net} {
   return ""
 }
 
+proc ungated {driver root} {
+  set above $driver
+  for {set level 0} {$level < 40} {incr level} {
+    set master [[$above getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return 0
+    }
+    set input [$above findITerm A]
+    if {$input eq "NULL" || $input eq ""} {
+      return 0
+    }
+    set upper [$input getNet]
+    if {$upper eq $root} {
+      return 1
+    }
+    set above [clock_driver $upper]
+    if {$above eq ""} {
+      return 0
+    }
+  }
+  return 0
+}
+
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
 foreach {pin root} $::sram_clock_pins {
   lassign [$pin getAvgXY] found pin_x pin_y
   set nearest ""
   set nearest_distance 1e30
-  foreach net [[ord::get_db_block] getNets] {
+  foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || $net eq $root} {
       continue
     }
-    set registers 0
+    set sinks 0
     foreach term [$net getITerms] {
-      if {[$term getIoType] eq "INPUT" && [regexp {^(DFF|SDF)} [[[$term getInst] getMaster] getName]]} {
-        incr registers
+      if {[$term getIoType] eq "INPUT" && [regexp {^(DFF|SDF|ICG)} [[[$term getInst] getMaster] getName]]} {
+        incr sinks
       }
     }
-    if {$registers == 0} {
+    if {$sinks == 0} {
       continue
     }
     set driver [clock_driver $net]
-    if {$driver eq ""} {
-      continue
-    }
-
-    # up the tree through buffers and inverters to the clock's root
-    set above $driver
-    set ungated 0
-    for {set level 0} {$level < 40} {incr level} {
-      set master [[$above getMaster] getName]
-      if {![string match BUF* $master] && ![string match INV* $master]} {
-        break
-      }
-      set input [$above findITerm A]
-      if {$input eq "NULL" || $input eq ""} {
-        break
-      }
-      set upper [$input getNet]
-      if {$upper eq $root} {
-        set ungated 1
-        break
-      }
-      set above [clock_driver $upper]
-      if {$above eq ""} {
-        break
-      }
-    }
-    if {!$ungated} {
+    if {$driver eq "" || ![ungated $driver $root]} {
       continue
     }
     lassign [$driver getLocation] driver_x driver_y
@@ -64,24 +64,90 @@ foreach {pin root} $::sram_clock_pins {
     }
   }
   if {$nearest eq ""} {
-    error "no register leaf of [$root getName] found for [[$pin getInst] getName]"
+    error "no trunk net of [$root getName] found for [[$pin getInst] getName]"
   }
 
-  # The SRAM gets a leaf buffer of its own beside its pin, driven as the leaf is, so that the long wire to the
-  # pin does not slow the edges at the leaf's registers.
-  set block [ord::get_db_block]
-  set leaf_driver [clock_driver $nearest]
+  set driver [clock_driver $nearest]
   set name "sram_clock_[[$pin getInst] getName]"
-  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] ${name}_buffer]
-  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
   set sram_net [odb::dbNet_create $block $name]
   $sram_net setSigType CLOCK
   [$buffer findITerm Y] connect $sram_net
   $pin connect $sram_net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "SRAM clock %s beside the leaf %s, %.1f um from its driver" [[$pin getInst] getName] \
-    [$nearest getName] [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
+  puts [format "SRAM clock %s beside the trunk net %s, %.1f um from its driver" [[$pin getInst] getName] \
+    [$nearest getName] [expr {$nearest_distance / $micron}]]
+}
+
+# SRAM and tile clock pins balanced to the registers
+# The tree builder balances an SRAM or tile clock pin with the clock gates' inputs, while the registers are clocked
+# a gate and a leaf buffer later, so these pins come out early by that much. Each gets delay buffers until its
+# arrival, with the tile's own insertion delay, reaches the mean arrival at the top's registers at the slow corner.
+if {[info exists ::env(TILE_CLOCK_REPORT)]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set report [open $::env(TILE_CLOCK_REPORT)]
+  set tile_insertion ""
+  foreach line [split [read $report] "\n"] {
+    if {[lindex $line 0] eq "insertion_slow_ps"} {
+      set tile_insertion [lindex $line 1]
+    }
+  }
+  close $report
+  if {![string is double -strict $tile_insertion]} {
+    error "no insertion_slow_ps in $::env(TILE_CLOCK_REPORT)"
+  }
+
+  set register_pins [all_registers -clock clk_core -clock_pins]
+  set sum 0.0
+  foreach register_pin $register_pins {
+    set sum [expr {$sum + [get_property $register_pin arrival_max_rise]}]
+  }
+  set target [expr {$sum / [llength $register_pins]}]
+
+  set balanced {}
+  foreach {pin root} $::sram_clock_pins {
+    lappend balanced [get_pins [[$pin getInst] getName]/clk] 0.0
+  }
+  foreach tile_pin [get_pins -of_objects [get_cells -filter "ref_name == mdet_tile" *] -filter "name == clk_core"] {
+    lappend balanced $tile_pin $tile_insertion
+  }
+  # A delay buffer of the size that drives the pin stands beside it, and one that leaves the pin further from the aim
+  # than before is taken out.
+  set delay_buffers 0
+  foreach {clock_pin insertion} $balanced {
+    set term [sta::sta_to_db_pin $clock_pin]
+    lassign [$term getAvgXY] found pin_x pin_y
+    set location [list [expr {$pin_x / $micron}] [expr {$pin_y / $micron}]]
+    set before [get_property $clock_pin arrival_max_rise]
+    set added 0
+    while {$added < 8} {
+      set error [expr {abs([get_property $clock_pin arrival_max_rise] + $insertion - $target)}]
+      set old_net [$term getNet]
+      set cell [[[clock_driver $old_net] getMaster] getName]
+      insert_buffer -load_pins $clock_pin -buffer_cell $cell -location $location \
+        -buffer_name clock_delay -net_name clock_delay
+      estimate_parasitics -placement
+      if {abs([get_property $clock_pin arrival_max_rise] + $insertion - $target) < $error} {
+        incr added
+        continue
+      }
+      set new_net [$term getNet]
+      set buffer [clock_driver $new_net]
+      $term disconnect
+      $term connect $old_net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $new_net
+      estimate_parasitics -placement
+      break
+    }
+    incr delay_buffers $added
+    puts [format "clock pin %s: %.1f to %.1f ps with %d delay buffers, insertion %.1f, registers at %.1f" \
+      [get_full_name $clock_pin] $before [get_property $clock_pin arrival_max_rise] $added $insertion $target]
+  }
+  puts "clock delay buffers at SRAM and tile pins: $delay_buffers"
 }
 
 # clk_cfg balanced to clk_core at the crossing registers

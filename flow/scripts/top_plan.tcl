@@ -31,8 +31,9 @@ set spine_y0 [expr {[lindex $row_y 1] + $tile_height}]
 set spine_y1 [lindex $row_y 2]
 set array_x1 [expr {[lindex $column_x 3] + $tile_width}]
 
-# south-east keep-out, one tile's footprint in the corner
-set keepout [list [expr {$die_x1 - $tile_width}] $die_y0 $die_x1 [expr {$die_y0 + $tile_height}]]
+# south-east keep-out in the corner, with the footprint that was published for the monitor
+lassign $::env(TOP_KEEPOUT) keepout_width keepout_height
+set keepout [list [expr {$die_x1 - $keepout_width}] $die_y0 $die_x1 [expr {$die_y0 + $keepout_height}]]
 
 # west SRAM stack, centred on the spine, pins facing east
 # From north to south: the two symbol banks and the channel store, so that the symbol pins lie north of the stack and the channel pins south of it.

@@ -28,6 +28,9 @@ export TOP_WEST_BAND = 86
 export TOP_CHANNEL = 10
 export TOP_EDGE_MARGIN = 4
 export TOP_SRAM_GAP = 5
+# The keep-out keeps the footprint of the tile of the first freeze, which the integration notes publish for the
+# monitor, so the smaller tile of the 68% outline leaves it as it was.
+export TOP_KEEPOUT = 69.66 77.76
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FOOTPRINT_TCL = $(PROJECT)/flow/scripts/top_pins.tcl
@@ -56,6 +59,7 @@ export POST_CTS_TCL = $(PROJECT)/flow/scripts/cts_repair.tcl
 export MODE_SDC = $(PROJECT)/build/top/flow.sdc
 export SHIFT_SDC = $(PROJECT)/flow/constraints/mdet_top_shift.sdc
 export CLOCK_TREE_REPORT = $(PROJECT)/build/top/clock_tree.txt
+export TILE_CLOCK_REPORT = $(PROJECT)/build/tile/clock_tree_routed.txt
 
 # repair after the tree and after global routing
 # Slew and load are repaired with 5% in hand, because sign-off's extraction read up to 1% over the flow's.
