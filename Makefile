@@ -111,35 +111,88 @@ doc/images/%_routed.png: build/pictures/%_routed.png
 # hand-off views of each level
 # The SPEF comes with the final database and has no rule of its own, so every file is checked once copied.
 handoff_dir := build/handoff
-handoff_names = $(addprefix mdet_$(1),.gds .lef _SS.lib _TT.lib _FF.lib .v .spef _func.sdc _shift.sdc)
-handoff_sources = build/$(1)/final.gds $($(1)_view_files) $(scan_dir)/mdet_$(1).v $($(1)_results)/6_final.spef \
-	$(addprefix flow/constraints/mdet_$(1)_,func.sdc shift.sdc)
+handoff_work := build/handoff-work
+handoff_modes := func shift
+handoff_names = $(addprefix mdet_$(1),.gds .lef _SS.lib _TT.lib _FF.lib .v .spef)
+handoff_sources = build/$(1)/final.gds $($(1)_view_files) $(scan_dir)/mdet_$(1).v $($(1)_results)/6_final.spef
+handoff_inputs = build/$(1)/final.gds $($(1)_view_files) $(scan_dir)/mdet_$(1).v $($(1)_results)/6_final.odb \
+	$(foreach mode,$(handoff_modes),flow/constraints/mdet_$(1)_$(mode).sdc) flow/scripts/handoff_sdc.tcl
 
+# stand-alone constraints of each mode
+# They are written from the flow's in one session with all three corners, so that every port delay counts from one
+# register near the mean clock arrival at each corner. At each of HANDOFF_CORNERS the flow's constraints, timed with
+# the flow's files as sign-off times them, are then compared with the written ones, read in a fresh session with the
+# delivered files alone.
+HANDOFF_CORNERS ?= SS FF
+HANDOFF_TOLERANCE ?= 3
+HANDOFF_THREADS ?= 2
+
+# libraries that the flow reads at a corner: $(call flow_libs,LEVEL,SLOW|TYPICAL|FAST)
+# make is named plainly, because make -n runs every line that names $(MAKE).
+flow_libs = $(shell make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/build/$(1) print-$(2)_LIB_FILES | sed -n 's/^$(2)_LIB_FILES: //p')
+
+# one session of the script: $(call handoff_session,LEVEL,STEP,CORNERS,SDC,OUTPUT,LOG,FILES)
+# FILES is flow (the flow's netlist, parasitics, libraries and abstracts, in OpenROAD) or delivered (the hand-off
+# folder's netlist and parasitics with the delivered tile views, in OpenSTA).
+handoff_session = DESIGN_NAME=mdet_$(1) HANDOFF_STEP=$(2) HANDOFF_CORNERS="$(3)" HANDOFF_SDC=$(4) HANDOFF_OUTPUT=$(5) \
+	HANDOFF_LIBS_SS="$$$(7)_SS" HANDOFF_LIBS_TT="$$$(7)_TT" HANDOFF_LIBS_FF="$$$(7)_FF" \
+	$(if $(filter flow,$(7)),HANDOFF_NETLIST=$(scan_dir)/mdet_$(1).v HANDOFF_SPEF=$($(1)_results)/6_final.spef \
+		HANDOFF_LEFS="$(platform_lef)/asap7_tech_1x_201209.lef $($(1)_lefs)" openroad,HANDOFF_NETLIST=$(handoff_dir)/$(1)/mdet_$(1).v \
+		HANDOFF_SPEF=$(handoff_dir)/$(1)/mdet_$(1).spef sta) \
+	-no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/scripts/handoff_sdc.tcl > $(6) 2>&1 \
+	|| { grep -h '^HANDOFF FAIL' $(6) || tail -5 $(6); exit 1; }
+
+# files of a level, its constraints and their timing, then the list of what was written
 define collect_handoff
-rm -rf $(handoff_dir)/$(1)
-mkdir -p $(handoff_dir)/$(1)
+rm -rf $(handoff_dir)/$(1) $(handoff_work)/$(1)
+mkdir -p $(handoff_dir)/$(1) $(handoff_work)/$(1)
 @sources=($(call handoff_sources,$(1))); names=($(call handoff_names,$(1))); missing=0; \
 if [ $${#sources[@]} -ne $${#names[@]} ]; then echo "FAIL handoff $(1): $${#sources[@]} sources for $${#names[@]} files"; exit 1; fi; \
 for i in $${!names[@]}; do \
-	file=$(handoff_dir)/$(1)/$${names[$$i]}; \
-	if [ -s $${sources[$$i]} ]; then cp $${sources[$$i]} $$file; fi; \
-	if [ -s $$file ]; then \
-		printf '%12d  %s\n' $$(stat -c %s $$file) $$file; \
+	if [ -s $${sources[$$i]} ]; then \
+		cp $${sources[$$i]} $(handoff_dir)/$(1)/$${names[$$i]}; \
 	else \
 		echo "FAIL handoff $(1): $${sources[$$i]} is missing or empty"; missing=1; \
 	fi; \
 done; \
 exit $$missing
+@flow_SS='$(call flow_libs,$(1),SLOW)'; flow_TT='$(call flow_libs,$(1),TYPICAL)'; flow_FF='$(call flow_libs,$(1),FAST)'; \
+if [ -z "$$flow_SS" ] || [ -z "$$flow_TT" ] || [ -z "$$flow_FF" ]; then echo "FAIL handoff $(1): no libraries from the flow"; exit 1; fi; \
+for corner in SS TT FF; do \
+	libs=flow_$$corner; declare delivered_$$corner="$${!libs//$(subst /,\/,$(CURDIR)/$(tile_views)/)/$(CURDIR)/$(handoff_dir)/tile/}"; \
+done; \
+for mode in $(handoff_modes); do \
+	sdc=$(handoff_dir)/$(1)/mdet_$(1)_$$mode.sdc; \
+	$(call handoff_session,$(1),write,SS TT FF,flow/constraints/mdet_$(1)_$$mode.sdc,$$sdc,$(handoff_work)/$(1)/$$mode.log,flow); \
+	for corner in $(HANDOFF_CORNERS); do \
+		report=$(handoff_work)/$(1)/$${mode}_$$corner; \
+		$(call handoff_session,$(1),time,$$corner,flow/constraints/mdet_$(1)_$$mode.sdc,$$report.flow.txt,$$report.flow.log,flow); \
+		HANDOFF_REFERENCE=$$report.flow.txt HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) \
+		$(call handoff_session,$(1),time,$$corner,$$sdc,$$report.txt,$$report.log,delivered); \
+		grep -h '^HANDOFF PASS' $$report.log; \
+	done; \
+done
+@missing=0; \
+for name in $(call handoff_names,$(1)) $(foreach mode,$(handoff_modes),mdet_$(1)_$(mode).sdc); do \
+	file=$(handoff_dir)/$(1)/$$name; \
+	if [ -s $$file ]; then printf '%12d  %s\n' $$(stat -c %s $$file) $$file; else echo "FAIL handoff $(1): no $$file" >&2; missing=1; fi; \
+done > $(handoff_work)/$(1)/files.txt; \
+[ $$missing -eq 0 ] && mv $(handoff_work)/$(1)/files.txt $(handoff_dir)/$(1)/files.txt
 endef
+
+# The top is timed with the delivered tile views, so the tile's files come first.
+$(handoff_dir)/tile/files.txt: $(call handoff_inputs,tile)
+	$(call collect_handoff,tile)
+
+$(handoff_dir)/top/files.txt: $(call handoff_inputs,top) $(handoff_dir)/tile/files.txt
+	$(call collect_handoff,top)
 
 .PHONY: handoff handoff-tile handoff-top
 handoff: handoff-tile handoff-top
 
-handoff-tile: build/tile/final.gds $(tile_view_files) $(scan_dir)/mdet_tile.v $(tile_results)/6_final.odb
-	$(call collect_handoff,tile)
-
-handoff-top: build/top/final.gds $(top_view_files) $(scan_dir)/mdet_top.v $(top_results)/6_final.odb
-	$(call collect_handoff,top)
+handoff-tile handoff-top: handoff-%: $(handoff_dir)/%/files.txt
+	@cat $<
 
 # whole sign-off runs, which pass on SIGNOFF PASS alone
 # Each run keeps build/signoff/NAME, where the top's run finds the tile's, and renews runs/signoff.csv.

@@ -4,32 +4,51 @@ Integration notes
 The detector is handed to the chip as one hard macro, ``mdet_top``, which
 holds sixteen placed instances of the pair-metric tile ``mdet_tile`` and the
 five SRAMs. The chip places ``mdet_top`` alone. The tile's files are handed
-over with it for the timing of the top across both levels, in which every
-instance ``g_tile[i].u_tile`` takes the same netlist and parasitics.
+over with it, because the top's timing models the tiles by the tile's views and
+its parasitics stop at the tile pins. Every instance ``g_tile[i].u_tile``
+takes the same netlist, views and parasitics.
+
+Unless a table names another run, the figures below come from route-13 and
+from the whole sign-off runs ``tile-whole`` and ``whole-3`` made on it. Each
+table names its run, so that it can be refreshed alone when the layout
+changes.
 
 Hand-off files
 --------------
 
-``make handoff`` builds both levels to GDS where needed, writes their views
-and collects them in ``build/handoff/tile`` and ``build/handoff/top``. It fails
-when any file is missing or empty. The files of a level carry its name
-(``mdet_tile`` or ``mdet_top``) followed by the suffix below.
+``make handoff`` collects the files of each level in ``build/handoff/tile``
+and ``build/handoff/top``, writes the stand-alone constraints of each mode,
+checks their timing, and lists every file with its size in ``files.txt`` of
+the level's folder. It fails when a file is missing or empty. The files of a
+level carry its name (``mdet_tile`` or ``mdet_top``) followed by the suffix
+below.
 
-===============  =================  ===========================================================
-File             Make target        Content
-===============  =================  ===========================================================
-``.gds``         ``final-LEVEL``    layout, with the tile's layout merged into the top's
-``.lef``         ``views-LEVEL``    abstract with outline, signal and supply pins and
-                                    obstructions
-``_SS.lib``      ``views-LEVEL``    timing model at SS (0.63 V, 100 C)
-``_TT.lib``      ``views-LEVEL``    timing model at TT (0.70 V, 25 C)
-``_FF.lib``      ``views-LEVEL``    timing model at FF (0.77 V, 0 C)
-``.v``           ``handoff-LEVEL``  netlist of the final database, without tap, fill and
-                                    decap cells
-``.spef``        ``final-LEVEL``    parasitics extracted from the final database
-``_func.sdc``    ``handoff-LEVEL``  constraints of the mission mode
-``_shift.sdc``   ``handoff-LEVEL``  constraints of the scan shift mode
-===============  =================  ===========================================================
+===============  ===================================================================
+File             Content
+===============  ===================================================================
+``.gds``         layout, with the tile's layout merged into the top's
+``.lef``         abstract with outline, signal and supply pins and obstructions
+``_SS.lib``      timing model at SS (0.63 V, 100 C)
+``_TT.lib``      timing model at TT (0.70 V, 25 C)
+``_FF.lib``      timing model at FF (0.77 V, 0 C)
+``.v``           netlist of the final database, without tap, fill and decap cells
+``.spef``        parasitics of the final database
+``_func.sdc``    stand-alone constraints of the mission mode
+``_shift.sdc``   stand-alone constraints of the scan shift mode
+===============  ===================================================================
+
+The top's folder is read with the tile's folder beside it. The top's netlist
+instantiates ``mdet_tile`` and the three SRAM macros without defining them.
+Its timing at each corner reads the tile's ``mdet_tile_SS.lib``,
+``mdet_tile_TT.lib`` or ``mdet_tile_FF.lib``, and its abstract is placed over
+the tile's ``mdet_tile.lef``. The top's SPEF covers the top's own nets, and a
+flat analysis reads the tile's SPEF once for each tile instance. The SRAM views
+are not copied, because they are the kit's own: ``fakeram_256x64``,
+``fakeram_256x128`` and ``fakeram7_64x256``, each as ``lef/NAME.lef`` and
+``lib/NLDM/NAME.lib`` of the ASAP7 platform of OpenROAD-flow-scripts.
+
+Timing models
+~~~~~~~~~~~~~
 
 Each timing model is written from the routed clock tree and the extracted
 parasitics, in a session with only its own corner loaded, because with several
@@ -38,20 +57,68 @@ are written from the mission constraints without the clock drivers, which
 would otherwise count into every arc, and with no source latency on the
 clocks, which the models would otherwise carry into every arc as well. The
 top's models time the tiles by the tile's models and the SRAMs by the kit's
+views. Each model gives the insertion delay of its clock pins as
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables (see Clocks).
+
+The pins of the LEF view and of the three timing models of the tile (route-13)
+were compared with the ports of the tile's netlist: 362 signal pins, with the same
+names and directions in each, and the supply pins ``VDD`` and ``VSS``. The
+tile's abstract uses M1 to M6 only, its supply pins are its M6 straps, and it
+obstructs M1 to M6 over the whole outline. The top's abstract, with 495 signal
+pins, obstructs M1 to M9 and has its supply pins on M9. Both abstracts also
+carry obstructions on the threshold-voltage implant layers, which no router
+uses. The delivered tile views are the same files that the top's flow reads.
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's constraints measure the mean clock arrival of the layout when they
+are read, with procedures of the sign-off tool. The delivered constraints hold
+the result as plain SDC: clocks with their uncertainty, propagated, port delays
+as numbers against the named clocks, drivers, loads, case analysis, the
+exceptions, each with its reason as a comment, and the derates. They read in
+OpenSTA with the level's netlist, its SPEF and the Liberty of one corner, and
+nothing else.
+
+Each port delay counts from the clock arrival at one register clock pin, given
+by ``-reference_pin``. ``make handoff`` chooses the register nearest the mean
+arrival at SS, TT and FF together, in a session with all three corners loaded,
+so one file serves every corner. Sign-off chooses a register for each corner
+alone, so the port paths of the delivered constraints differ from sign-off's by
+the distance between the two registers, up to about 2 ps.
+
+``make handoff`` then times each mode at the corners in ``HANDOFF_CORNERS``
+(SS and FF by default) twice: with the flow's constraints, netlist, parasitics
+and views as the flow reads them, and with the delivered constraints in a fresh
+session that reads only the delivered netlist, SPEF and views. It compares the
+worst setup and hold slack, the worst from the inputs and to the outputs, and
+the setup and hold slack at every port. It fails when the delivered
+constraints give a warning or when a figure differs by more than
+``HANDOFF_TOLERANCE`` (3 ps). Both sessions use the SPEF of the final
+database, so their slack differs from sign-off's, which extracts the layout
+again.
+
+Slack in ps with the flow's constraints and with the delivered ones, and the
+largest difference over all figures, from ``make handoff`` on route-13. The
+top's figures are estimates, because they rest on the SRAMs' typical-only
 views.
 
-The top's netlist instantiates ``mdet_tile`` and the three SRAM macros without
-defining them. The top's SPEF covers its own nets, and the tile's SPEF is read
-once for each tile instance.
-
-The constraints take ``at_mean_arrival`` from the sign-off command's SDC
-procedures (``/opt/signoff/sdc.tcl``). They read three variables:
-
-* ``clock_tree_built`` is set to 1 once the clock tree exists, so that the
-  port budgets count from the mean clock arrival.
-* ``scan_en_free`` gives ``scan_en`` an input delay instead of holding it at
-  the mode's value.
-* ``writing_views`` leaves out the clock drivers.
+=====  =====  ======  ===============  ===============  ==========================
+Level  Mode   Corner  Setup, worst     Hold, worst      Largest difference
+=====  =====  ======  ===============  ===============  ==========================
+tile   func   SS      8.53 / 8.53      22.18 / 22.18    1.09, hold at ``bc_data[100]``
+tile   func   FF      172.50 / 170.44  8.71 / 8.30      2.06, worst setup
+tile   shift  SS      3808.16 /        56.32 / 56.32    0.00
+                      3808.16
+tile   shift  FF      3890.21 /        17.64 / 17.68    0.07, setup at ``stall``
+                      3890.14
+top    func   SS      2.96 / 3.03      28.91 / 28.91    0.58, hold at ``chan_data[102]``
+top    func   FF      128.43 / 126.28  10.74 / 10.74    2.15, setup at ``sym_ready``
+top    shift  SS      4175.49 /        33.16 / 33.16    0.16, setup at ``chan_data[0]``
+                      4175.34
+top    shift  FF      4299.60 /        12.81 / 12.81    1.79, setup at ``chan_data[103]``
+                      4301.39
+=====  =====  ======  ===============  ===============  ==========================
 
 Outline and layers
 ------------------
@@ -70,8 +137,8 @@ top    464.40 x 371.52  x 1.08 to 463.32,                 8,560 sites by 1,368 r
 The tile uses M1 to M6, and its signals route on M2 to M6. The top's signals
 route on M2 to M7, and M8 and M9 carry the supply alone. The top's wires to the
 outer tile rows cross the inner tiles on M7. Each abstract obstructs every
-layer that its level uses over the whole outline, M1 to M6 in the tile and M1
-to M9 in the top, so nothing of the chip routes over the block.
+layer that its level uses over the whole outline, so nothing of the chip routes
+over the block.
 
 The south-east corner of the top, x from 394.74 to 464.40 um and y from 0 to
 77.76 um, is kept free for the modem's process and thermal monitor. It holds
@@ -92,8 +159,9 @@ north  M5     AXI4-Lite, clocks, resets and scan
 =====  =====  ==================================================================
 
 Every signal pin is a shape 0.4 um long and 0.024 um wide across its edge, and
-the positions below are the centres of the shapes. The west pins stand at
-x = 0.2 um on M4, in this order from north to south:
+the positions below are the centres of the shapes, read from the routed DEF of
+route-13. The west pins stand at x = 0.2 um on M4, in this published order
+from north to south:
 
 =================  ======================================  ===================  ===========
 Group              Pins                                    y (um)               Pitch (um)
@@ -105,9 +173,8 @@ Channel handshake  ``chan_valid``, ``chan_ready``          110.364, 109.500
 Channel updates    ``chan_data[0]`` to ``chan_data[127]``  108.684 to 1.980     about 0.840
 =================  ======================================  ===================  ===========
 
-These positions were read from the routed DEF of the top built from commit
-583c661 (run top-route). Each handshake pair stands at the end of its group
-that is nearest the SRAM stack and the logic behind it.
+Each handshake pair stands at the end of its group that is nearest the SRAM
+stack and the logic behind it.
 
 The east pins stand at x = 464.2 um on M4, from ``llr_data[0]`` at
 y = 369.516 um down to ``llr_data[127]`` at 262.428 um, then ``llr_ready`` at
@@ -143,26 +210,62 @@ Clock           Period (ps)  Frequency   Origin
                                          block, rising edges aligned at the ports
 ==============  ===========  ==========  =========================================
 
-Both clocks enter on the north edge, ``clk_core`` over the middle of the tile
-array and ``clk_cfg`` over the west band. Paths between them are timed as
-synchronous, so the chip must deliver the rising edges of both clocks together
-at the ports (specification, section Clocks, resets and modes). The
-constraints take an uncertainty of 25 ps for setup and 8 ps for hold.
+Both clocks enter on the north edge, ``clk_core`` at x = 231.324 um over the
+middle of the tile array and ``clk_cfg`` at x = 71.388 um over the west band.
+Paths between them are timed as synchronous, so the chip must deliver the
+rising edges of both clocks together at the ports (specification, section
+Clocks, resets and modes). The constraints take an uncertainty of 25 ps for
+setup and 8 ps for hold.
 
-Inside the block each tile's clock pin is driven early by the tile's own
-insertion delay. The routed build writes the top's mean insertion delay and the
-earliest and latest register arrivals at SS and FF to
-``build/top/clock_tree_routed.txt``, and the chip's tree balances the block's
-clock pins against that mean insertion delay.
+The insertion delay of a clock is the mean arrival at its registers, midway
+between the early and late arrival, with the 5% derates. The chip's tree
+balances the block's clock pins against the top's insertion delay. Inside the
+top, each tile's clock pin is driven early by the tile's own insertion delay.
+Sign-off measured these (``clock_arrival`` figures of ``whole-3`` and
+``tile-whole``, func mode):
+
+==========================  ==========  ==========  ==========
+Insertion delay (ps)        SS          TT          FF
+==========================  ==========  ==========  ==========
+top, ``clk_core``           490.6       367.1       294.3
+top, ``clk_cfg``            536.3       374.5       281.7
+tile, ``clk_core``          179.2       128.1       99.2
+==========================  ==========  ==========  ==========
+
+The comments of the delivered constraints give the same arrivals as computed
+with the delivered SPEF, which at the top are 8 to 15 ps lower, because
+sign-off extracts the layout again.
+
+The tile's timing models give its insertion delay at its clock pin as a table
+over the input slew. At zero slew (route-13 views):
+
+==========================  ==========  ==========  ==========
+Tile clock tree path (ps)   SS          TT          FF
+==========================  ==========  ==========  ==========
+minimum                     151.0       108.9       84.2
+maximum                     181.2       130.3       102.3
+==========================  ==========  ==========  ==========
+
+The arrival of ``clk_core`` at the sixteen tile clock pins spreads as below
+(route-13, top timed with the tile's models and the final SPEF, earliest and
+latest arrival with derates):
+
+==========================  ==========  ==========  ==========
+Tile clock pins (ps)        SS          TT          FF
+==========================  ==========  ==========  ==========
+earliest                    247.1       190.8       157.4
+latest                      337.3       256.4       208.2
+skew                        90.3        65.6        50.8
+==========================  ==========  ==========  ==========
 
 Resets
 ------
 
 Both resets are active low and may be driven asynchronously. Each passes
 through a two-stage synchronizer of its own clock, with no asynchronous clear,
-so that its assertion and its release both act synchronously inside the block
-(specification, section Clocks, resets and modes). The minimum lengths and the
-effect of each reset are given in the interface specification, section Resets.
+so that its assertion and its release both act synchronously inside the block.
+The minimum lengths below are those of the interface specification, section
+Resets, which also gives the effect of each reset.
 
 =================  ============  ==================  =============================
 Reset              Clock         Minimum length      Wire bound in the constraints
@@ -180,12 +283,15 @@ half the die.
 Port budgets
 ------------
 
-Every budget counts from the mean clock arrival at the block's registers, so
-the registers at the other end of a port are taken to be clocked at the same
-moment as the block's registers on average. An input budget is the time that
-the chip may take from its clock edge to the port, and an output budget is the
-time that the chip needs from the port to its next clock edge. The early bound
-is 0 at every port. These are the values of the top's mission constraints:
+Every budget counts from the mean clock arrival at the block's registers (the
+insertion delays under Clocks), so the registers at the other end of a port are
+taken to be clocked at the same moment as the block's registers on average. An
+input budget is the time that the chip may take from its clock edge, as it
+arrives at the block's registers, to the port. An output budget is the time
+that the chip needs from the port to that edge one cycle later. At SS, for
+example, a symbol input may arrive 490.6 + 296 = 786.6 ps after the edge at the
+``clk_core`` port. The early bound is 0 at every port. These are the values of
+the top's mission constraints:
 
 ==================================================  ============  =============
 Ports                                               Clock         Budget (ps)
@@ -219,17 +325,71 @@ Supply
 ------
 
 The block has one supply, ``VDD`` and ``VSS``. The top's supply pins are its
-M9 straps, 1.6 um wide on a pitch of 25 um with one ``VDD`` and one ``VSS``
+M9 straps, 1.6 um wide on a pitch of 10 um with one ``VDD`` and one ``VSS``
 strap in each pitch, and M8 straps of the same width and pitch lie below them
-(Floorplan, power grid and clocking, section Power grid). The tile's supply pins are its
-M6 straps, which the top's M7 straps join.
+(Floorplan, power grid and clocking, section Power grid). The tile's supply
+pins are its M6 straps, which the top's M7 straps join.
 
-Sign-off feeds the grid at points on the M9 straps in a grid of 50 um for each
-rail, as bumps at that pitch would (``power.sources`` in the top's sign-off
-configuration). The chip must feed the block at least that densely, because
-the block's static drop is computed for those points. Of the 3% of static drop
+The block expects a bump grid of 50 um for each rail. The ``VDD`` grid passes
+through the centre of the die, and the ``VSS`` grid is offset from it by 25 um
+in x and in y. Sign-off feeds the grid at one point on M9 for each bump over the
+die, at a crossing of the rail's M8 and M9 straps (``power.sources`` of the
+top's sign-off configuration):
+
+=========  ======  ===================================  ===================================
+Rail       Points  x (um)                               y (um)
+=========  ======  ===================================  ===================================
+``VDD``    63      32.2 to 432.2, every 50 (9 columns)  35.76 to 335.76, every 50 (7 rows)
+``VSS``    80      7.2 to 457.2, every 50 (10 columns)  10.76 to 360.76, every 50 (8 rows)
+=========  ======  ===================================  ===================================
+
+The chip must feed the block at least that densely and at these points,
+because the block's static drop is computed for them. Of the 3% of static drop
 allowed on each rail, the tile's share is 0.6% and the top's 2.4%, since the
-drops of the two levels add.
+drops of the two levels add. Sign-off measured:
+
+=====  ==========  ==================================  ==========
+Level  Share       Static drop at TT                   Run
+=====  ==========  ==================================  ==========
+tile   0.6%        0.44% (3.1 mV)                      tile-whole
+top    2.4%        ``VDD`` 2.24% (15.7 mV), ``VSS``    whole-3
+                   1.60% (11.2 mV)
+=====  ==========  ==================================  ==========
+
+The top's figures are estimates, because the SRAMs' currents rest on their
+typical-only views (see SRAMs).
+
+Power
+-----
+
+Sign-off computes the power at TT on the sustained workload of the testbench
+(one pair per 8 cycles, ``whole-3``). The tiles count with the power of the
+tile's own run (``tile-whole``) and the SRAMs with what their Liberty views
+give, so the SRAMs' share and the total are estimates.
+
+===================================  ============
+Part                                 Power (mW)
+===================================  ============
+16 tiles, 12.1 mW each               193.5
+five SRAMs (estimate)                39.9
+top's own cells                      40.0
+total (estimate)                     273.4
+===================================  ============
+
+Leakage does not depend on the workload. At each corner, from the Liberty
+views of the cells and SRAMs (route-13 netlists, OpenSTA), it is:
+
+===================================  ==========  ==========  ==========
+Leakage (mW)                         SS          TT          FF
+===================================  ==========  ==========  ==========
+one tile                             0.235       0.033       0.021
+16 tiles                             3.76        0.53        0.34
+top's own cells                      0.54        0.08        0.05
+five SRAMs (estimate)                0.64        0.64        0.64
+whole block (estimate)               4.94        1.25        1.03
+===================================  ==========  ==========  ==========
+
+The SRAMs' leakage is that of their typical view at every corner.
 
 SRAMs
 -----
@@ -247,9 +407,11 @@ Instances                     Macro                Size (um)        Lower left  
 The macros are the kit's abstract SRAMs. They have no layout, so their cells in
 the top's GDS are empty, and a memory with the same outline and pins takes
 their place when the chip's layout is merged. Their timing views are typical
-only and carry a 10% derate at every corner, so every timing figure of the top
-that rests on them, its own models included, is an estimate. The power of each
-macro above is the figure assumed for the IR analysis.
+only and stand in at every corner with a 10% derate, so every timing figure of
+the top that rests on them is an estimate: the top's timing models and its
+slack, the top's insertion delays, which count only the registers but are
+chosen against SRAM paths, the power of the SRAMs and the top's static drop.
+The power of each macro above is the figure assumed for the IR analysis.
 
 Scan
 ----
