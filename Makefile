@@ -62,6 +62,7 @@ check-routed-selftest:
 	@$(call routed_case,slack,tile.txt,top_open.txt,pending,fail,^FAIL top slack: setup -46.3 ps)
 	@$(call routed_case,hold,tile.txt,top_hold.txt,pending,fail,^FAIL top hold-buffer area: 7.00% of)
 	@$(call routed_case,missing,tile.txt,top_missing.txt,pending,fail,^FAIL top hold-buffer area: no hold_buffer_area_pct)
+	@$(call routed_case,whole,tile_hold_whole.txt,top.txt,pending,fail,^FAIL whole hold-buffer area: 7.)
 	@$(call routed_case,unparsed,tile_unparsed.txt,top.txt,pending,fail,^FAIL tile report: unparsed line 17)
 	@$(call routed_case,absent,absent.txt,top.txt,pending,fail,^FAIL tile report: cannot read)
 

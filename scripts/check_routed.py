@@ -180,6 +180,15 @@ def main():
 
     verdict.judge("whole SLVT share", "slvt_share", whole)
 
+    def whole_hold_buffers():
+        hold = TILES * reports["tile"]["hold_buffer_area_um2"] + reports["top"]["hold_buffer_area_um2"]
+        area = TILES * reports["tile"]["cell_area_um2"] + reports["top"]["cell_area_um2"]
+        share = 100.0 * hold / area
+        return share < HOLD_BUFFER_AREA_MAX_PCT, (
+            f"{share:.2f}% of {area:,.1f} um2 in {TILES} tiles and the top, limit {HOLD_BUFFER_AREA_MAX_PCT:.0f}%")
+
+    verdict.judge("whole hold-buffer area", "hold_buffers", whole_hold_buffers)
+
     return 1 if verdict.failed else 0
 
 
