@@ -63,6 +63,106 @@ it. Bench runs are named by their ``+test`` argument.
      - Each reset port passes as data through two flip-flops of its own clock with no asynchronous clear, so assertion and release are both synchronous. Only that output drives registers, clock-gate enables and ready outputs, and the minimum reset length counts its two cycles.
      - ``reset_cfg``, ``reset_both``
 
+Review of the clock structure and the 68% outline
+-------------------------------------------------
+
+The copied clock gates, the balanced SRAM and tile clock pins, the skew
+measure and the redrawn tile and array changed the clocking plan after RTL
+freeze. The plan was reviewed again in the same way, from the requirements and
+the plan alone, and the closure of route-13's open targets is listed with it.
+The runs named are route-14 and its whole sign-off runs ``tile-whole-2`` and
+``whole-4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 10
+     - One clock gate per top unit drives up to 3,168 registers through a five-level subtree. Launch and capture registers under different gates share little of their clock paths, and the derates turn the rest into hold pessimism: 9.84% of the top's cell area in hold buffers, 40% of them on scan inputs.
+     - high
+     - Each gate is copied for every group of at most 32 registers and stands in its group, under a balanced trunk (Floorplan, power grid and clocking, section Clocking). The layout's netlist is proved against the synthesized one with the copies allowed.
+     - routed check (hold buffers 5.68% at the top, 3.22% in the tile, 3.57% over the block), ``make equiv-tile``, ``make equiv-top``
+   * - 11
+     - The skew across the levels was the derated spread of arrivals (168.9 ps at SS), while sign-off's skew within a level is the tree's own, so one target had two measures.
+     - medium
+     - The skew is the spread of the tree's own arrivals over every register and SRAM clock pin of both levels, at SS, TT and FF in both modes, with the derated spread reported beside it.
+     - ``make flat-timing`` (77.9, 55.2 and 46.6 ps)
+   * - 12
+     - The tile placed at 61.4% of its core against the 68% at RTL freeze, and its die was over the locked 5,160 um2.
+     - high
+     - The outline is drawn for 68% at placement (66.312 x 73.98 um), and the floorplan check holds the placed tile to 68% within one point.
+     - ``make check-floorplan`` (68.3%), sign-off ``size``
+   * - 13
+     - On one path the flow read -4.2 ps, a plain timing session on its parasitics -5.9 ps and sign-off -1.4 ps.
+     - medium
+     - The causes are the flow's extraction, the router's timer, both corners in one session and constraints read before extraction (``runs/flow-signoff-gap.rst``). The routed repair extracts first and aims at 10 ps of setup and 7 ps of hold.
+     - whole runs ``tile-whole-2`` and ``whole-4``
+   * - 14
+     - Three top mutants survived: the read-ahead limit of the LLR buffer, ``~lower[2]`` in the minimum tree and the reset of the symbol port's push.
+     - medium
+     - The read-ahead is given in the interface specification and tested exactly, a line-order phase kills the second, and a proof shows the third changes no port under resets of the minimum length.
+     - ``backpressure``, ``orders``, ``make formal``, sign-off ``mutants``
+   * - 15
+     - Lint reported multiple drivers on two ``entry`` arrays and a redundant AND on ``llr_valid``.
+     - low
+     - None in the RTL. The current lint is clean, and the specification's section Lint gives why each construct stands; the AND is needed in the first two cycles of reset.
+     - the simulator's lint, ``reset_core``
+   * - 16
+     - The tile pins are balanced against the tile's insertion delay at SS only, and the 120 ps measure would let the mean arrivals of the levels part by far more than the port budgets allow.
+     - high
+     - After the tree, each tile pin and SRAM pin gets delay buffers until it meets the top registers' mean arrival, and flat timing reports each level's mean at SS, TT and FF: the tile registers are 16.2, 10.1 and 7.1 ps after the top's.
+     - ``make flat-timing``, flat stall and broadcast slack at each corner
+   * - 17
+     - The stall ends at clock-gate enables, and the copies are clocked a gate and up to one buffer ahead of the register mean that the stall's budget counts from.
+     - medium
+     - None to the plan. The tile's sign-off times the enables against their copies' clocks, and flat timing gives the stall's slack at each corner.
+     - ``tile-whole-2`` slack, flat stall setup +91.9 ps at SS
+   * - 18
+     - The tree builder balances the copies, so the registers behind them lag the ungated registers, and ``-max_skew`` bounds the copies rather than the registers.
+     - medium
+     - The skew is measured at the registers, within a level by sign-off and across both by flat timing.
+     - sign-off ``clocks``, ``make flat-timing``
+   * - 19
+     - The tile's clock table gave derated earliest and latest arrivals beside the tree's own skew, which do not agree without the derates.
+     - medium
+     - The table says that its arrivals carry the derates, and the skew is given by the measure of case 11.
+     - ``make flat-timing``
+   * - 20
+     - The 30 ps bound of the tree is raw, while the 37 ps window of the port registers around the mean is checked with derates.
+     - medium
+     - None to the plan. Sign-off judges the port registers' distance from the mean at each corner.
+     - sign-off ``timing`` in ``tile-whole-2`` and ``whole-4``
+   * - 21
+     - Pessimism removal does not reach below the point where a tile pin leaves the top's tree, so the broadcast, stall and tile-output paths carry the derate of both trees.
+     - low
+     - The text no longer claims it for every check. Flat timing counts it in those paths' slack.
+     - flat broadcast and stall slack at each corner
+   * - 22
+     - The measure leaves out the ``clk_cfg`` registers.
+     - low
+     - Flat timing reports the ``clk_cfg`` registers' earliest and latest arrival beside the measure. They are balanced to the ``clk_core`` registers that they exchange data with.
+     - ``make flat-timing``
+   * - 23
+     - The equivalence check holds ``scan_en`` at 0, so a copy with a broken test enable would pass it.
+     - low
+     - The scan shift simulation on the routed netlists shifts every chain through the copies.
+     - ``make scan``
+   * - 24
+     - The keep-out followed the tile's size and lost 9.4% of its area with the redraw.
+     - low
+     - The keep-out keeps its published 69.66 x 77.76 um.
+     - ``make check-floorplan``
+   * - 25
+     - The plan said that the outer rows came closer to the spine, while the taller spine moved every tile's pins 3.78 um away from its centre.
+     - low
+     - The text is corrected. The spine takes the freed height for its logic.
+     - flat broadcast and stall setup at SS
+
 Findings that needed no change
 ------------------------------
 
@@ -71,3 +171,7 @@ The 168.75 M pairs/s at 8 cycles per slot, the 56-bit symbol word, the
 the whole span, pairs in flight never need room in the LLR buffer, so the
 almost-full threshold is one word and does not depend on the number of pairs
 in flight.
+
+Measuring the skew without the derates leaves the shared trunk's derate out of
+the figure. No check applies that part once pessimism is removed, so the
+measure needed no change.

@@ -14,28 +14,26 @@ Tile
 Outline
 ~~~~~~~
 
-The outline holds the synthesized cells, the larger scan flip-flops that
-replace the plain ones after the floorplan, and a margin for repair, at the
-68% utilization of the requirements.
+The outline is drawn so that the frozen tile, as placed, fills 68% of its core,
+the utilization that the requirements set at RTL freeze. The clock tree and the
+hold buffers come on top of that after placement.
 
-=================================================  ============
-Item                                               Area (um2)
-=================================================  ============
-Synthesized cells (20,187 cells, slow corner)      2,904
-Scan flip-flops, 3,708 x 0.073 (SDFHx1 over        270
-DFFHQNx1, five sites each)
-Repair margin, 10% of the synthesized cells        290
-Total                                              3,465
-Core at 68%                                        5,096
-Core as drawn, 67.50 x 75.60 um                    5,103
-=================================================  ============
+==================================================  ============
+Item                                                Area (um2)
+==================================================  ============
+Placed cells, scan flip-flops and placement repair  3,125.0
+included (21,034 cells)
+Tap cells (800)                                     23.3
+Total at placement                                  3,148.3
+Core at 68%                                         4,630
+Core as drawn, 64.152 x 71.82 um                    4,607.4
+==================================================  ============
 
-The core is 1,250 sites by 280 rows. A margin of 1.08 um on every side gives a
-die of 69.66 x 77.76 um, which is also the footprint that the top places and
-the size of the keep-out. Placement with port buffers and setup repair used
-2.4% of the repair margin. The rest is left for the clock tree and for hold
-buffers, which the requirements hold under 7% of the cell area, so a tile that
-takes its whole hold allowance ends near 72%.
+The core is 1,188 sites by 266 rows, and the tile places at 68.3% of it (run
+tile-68). A margin of 1.08 um on every side gives a die of 66.312 x 73.98 um
+(4,905.8 um2), which is also the footprint that the top places. The floorplan check holds the placed tile to 68% within one
+point. The clock tree, the copies of the clock gates and the hold buffers bring
+the routed tile to about 72%.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -74,34 +72,33 @@ their test enable on ``scan_en``.
 Clock tree and routing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The tile has its own tree from the ``clk_core`` pin, and its 41 clock gates are
-part of the register tree. The tree's skew is bounded at 30 ps, because the
-registers on port paths must lie within 5% of the period (37 ps) of the mean
-arrival, against which every port budget counts. Clock wires are estimated as
-M5, where the tree is routed, instead of the platform's default, which is about
-three times as resistive. Once the tree is built, the mode's constraints are
-read again, so that the port budgets count from the registers' mean arrival,
-and setup and hold are repaired.
+The tile has its own tree from the ``clk_core`` pin, built as the section
+Clocking describes: its 41 clock gates become 144, 103 of them copies, for groups of at most
+32 registers under a trunk from the pin. Clock wires are estimated as M5, where
+the tree is routed, instead of the platform's default, which is about three
+times as resistive.
 
-Hold repair aims at 10 ps. Detailed routing takes about 4 ps of that away at
-the fast corner, and the rest covers hold inside the tile, which reads 4 to
-6 ps worse in flat timing than in the tile alone.
+Hold repair aims at 10 ps after the tree and 7 ps on the extracted routes,
+where setup repair aims at 10 ps. The routed repair reads the mission
+constraints with ``scan_en`` at 0, as sign-off does, because the tile is placed
+with ``scan_en`` free and the scan flip-flops' setup arcs differ with it.
 
-The insertion delay is the mean arrival of ``clk_core`` at the registers,
-midway between early and late. The top's tree drives each tile's clock pin
-early by this amount, which the routed build writes to
-``build/tile/clock_tree_routed.txt``.
+The insertion delay is the mean arrival of ``clk_core`` at the registers, with
+the derates of the constraints, midway between early and late. The routed build
+writes it to ``build/tile/clock_tree_routed.txt``, and the top's flow takes it
+from there to delay each tile's clock pin.
 
 ======================  ============  ============
 Routed clock tree       Slow (SS)     Fast (FF)
 ======================  ============  ============
-Insertion delay (ps)    180.2         99.6
-Earliest register (ps)  156.2         85.3
-Latest register (ps)    205.3         113.2
+Insertion delay (ps)    179.4         98.9
+Earliest register (ps)  157.4         85.3
+Latest register (ps)    203.1         111.8
 ======================  ============  ============
 
-The earliest and latest arrivals carry the 5% derates of the constraints, so
-their difference is wider than the tree's own skew of 14.4 ps.
+The earliest and latest arrivals carry the 5% derates, early and late, so
+their difference is wider than the tree's own skew. The timing views give the
+clock pin's insertion delay at each corner as clock-tree-path tables.
 
 Signals route on M2 to M6 and the clock on M4 to M6. The rows are filled with
 filler and decap cells before detailed routing, so that the router sees their
@@ -110,9 +107,9 @@ first-metal shapes.
 .. figure:: images/tile_routed.png
    :width: 60%
 
-   The routed tile (run tile-route, hold margin 10 ps): the clock tree and the
-   supply straps on M4 to M6, with the signal wires and cells hidden. The
-   clock enters at the arrow on the south edge.
+   The routed tile (route-14): the clock tree and the supply straps on M4 to
+   M6, with the signal wires and cells hidden. The clock enters at the arrow
+   on the south edge.
 
 Top
 ---
@@ -121,31 +118,37 @@ Outline
 ~~~~~~~
 
 The width is set by the west band, the tile columns, the gap to the east band
-and the keep-out, and the height follows from the 1.25 : 1 outline. What is
-left of the height after the rows, the channels and the edge margins is the
-spine.
+and the keep-out, and the height follows from the 1.25 : 1 outline, which is
+fixed at RTL freeze. What is left of the height after the rows, the channels
+and the edge margins is the spine.
 
 ========================================================  ==========
 Item                                                      um
 ========================================================  ==========
-West band                                                 76.00
-Four tile columns, 4 x 69.66                              278.64
+West band                                                 86.00
+Four tile columns, 4 x 66.312                             265.25
 Three channels between columns, 3 x 10                    30.00
-Gap between the array and the east band                   10.10
-Keep-out, one tile wide                                   69.66
+Gap between the array and the east band                   13.49
+Keep-out, as published                                    69.66
 Width                                                     464.40
 Height, width / 1.25                                      371.52
 Edge margins, north and south, 2 x 4                      8.00
-Four tile rows, 4 x 77.76                                 311.04
+Four tile rows, 4 x 73.98                                 295.92
 Two channels between rows, 2 x 10                         20.00
-Spine, the rest                                           32.48
+Spine, the rest                                           47.60
 ========================================================  ==========
 
-The core is inset 1.08 um, 8,560 sites by 1,368 rows. A narrower west band
-would leave a spine under 30 um, which the broadcast word, the partial minima
-and the spine's own logic need, so the band takes the width that the outline
-leaves. The west band's cells sit at a low density, and the register file
-takes its north-west corner under the register port.
+The core is inset 1.08 um, 8,560 sites by 1,368 rows. The tile that was drawn
+at 68% is 3.35 um narrower and 3.78 um lower than before. Of the width that
+this frees, the west band takes 10 um for the front end, whose cells sat
+densest, and the gap to the east band the rest. The keep-out keeps the
+footprint that was published for the monitor (69.66 x 77.76 um), the tile's
+outline at the first freeze. The spine takes the freed height, so
+that the broadcast word, the partial minima and the spine's own logic have
+47.6 um. Every tile's pins then lie 3.78 um further from the spine's centre
+line than before, which the broadcast and stall paths meet with margin. The west band's cells sit
+at a low density, and the register file takes its north-west corner under the
+register port.
 
 Tiles
 ~~~~~
@@ -158,16 +161,17 @@ read from the ties on each tile's ``tile_index`` pins.
 ======  =========  ============  ==============  ===========
 Row     y (um)     Orientation   Pins face       Tiles
 ======  =========  ============  ==============  ===========
-3       289.76     R0            south           3, 7, 11, 15
-2       202.00     R0            south (spine)   2, 6, 10, 14
-1       91.76      MX            north (spine)   1, 5, 9, 13
+3       293.54     R0            south           3, 7, 11, 15
+2       209.56     R0            south (spine)   2, 6, 10, 14
+1       87.98      MX            north (spine)   1, 5, 9, 13
 0       4.00       MX            north           0, 4, 8, 12
 ======  =========  ============  ==============  ===========
 
-The columns start at x = 76.03, 155.66, 235.34 and 315.02 um (placed on the
-routing grid), so the channels are 9.97 to 10.02 um wide against the 12 um of
-the requirements. The channels hold no rows and no cells. The outer rows reach
-the spine over the inner tiles on M7, which the tiles leave free.
+The columns start at x = 86.016, 162.336, 238.656 and 314.976 um (placed on
+the routing grid), so the channels are 10.01 um wide and the rows 10.00 um
+apart, against the 12 um of the requirements. The channels hold no rows and no
+cells. The outer rows reach the spine over the inner tiles on M7, which the
+tiles leave free.
 
 SRAMs and keep-out
 ~~~~~~~~~~~~~~~~~~
@@ -226,10 +230,10 @@ Scan
 The eight synchronizer flip-flops stay plain, and every other flip-flop becomes a
 scan flip-flop. After a first global placement the ``clk_core`` flip-flops are
 ordered along the same serpentine as in the tile and cut into 32 segments of
-about 290. Chain k takes the free segment, in either direction, with the least
+313 or 314. Chain k takes the free segment, in either direction, with the least
 wire from ``scan_in[k]`` to its first flip-flop and from its last flip-flop to
 the chain input of its tile. Chain 32 holds the 125 ``clk_cfg`` flip-flops.
-The longest chain, a segment and a tile chain, has 2,142 flip-flops.
+The longest chain, a segment and a tile chain, has 2,168 flip-flops (route-14).
 
 Every top scan port passes through an AND2 with ``scan_en`` beside the port.
 In the mission mode the ports are then quiet, and the case analysis of
@@ -310,30 +314,102 @@ Clocking
 --------
 
 ``clk_core`` enters on the north edge over the channel between columns 1 and
-2, about in the middle of the die. Each tile has its own tree from its clock
-pin in the middle of its spine-facing edge, and the top's tree drives each
-tile's clock pin early by the tile's insertion delay, so that registers of both
-levels meet within the 120 ps skew of the requirements. The SRAM clock pins
-hang on the register tree. ``clk_cfg`` enters over the west band and clocks the
-register file alone, balanced to ``clk_core`` at the crossing registers within
-30 ps. The tile's tree is built as described above.
+2, about in the middle of the die, and ``clk_cfg`` over the west band. The
+registers of both levels hang on one tree of ``clk_core``: the top's tree
+drives each tile's clock pin early by the tile's insertion delay, and each tile
+continues it from that pin with its own tree. ``clk_cfg`` clocks the register
+file alone.
 
-The top's trees are built by the same hooks as the tile's, with the tiles'
-insertion delays taken from their timing views. Two steps follow the tree
-builder:
+Structure
+~~~~~~~~~
 
-* The SRAMs' clock pins are taken off the clock before the tree is built, since
-  the tree builder would put them on the tree of the blocks and clock them
-  last. Once the tree stands, each SRAM gets a buffer of its own beside its
-  pin, driven by the net that drives the nearest register leaf without a clock
-  gate above it, so that the SRAM is clocked with the registers around it and
-  the long wire to its pin does not slow the leaf's registers.
-* ``clk_cfg`` gets buffers at its root until the mean arrival at its registers
+Every unit of the RTL has one clock gate for all its registers, so a top gate
+drives up to 3,168 registers spread over its unit. Built as it stands, each
+gate would have a subtree of its own, five levels deep, and a launching and a
+capturing register under different gates would share little more than the
+clock pin. The derates of the constraints act on every part of the clock paths
+that two registers do not share, so that structure costs hold buffers and
+widens the spread of arrivals. The trees of both levels are therefore built in
+three parts:
+
+* Clock gates in local groups. Before the tree is built, each clock gate is
+  copied once for every group of at most 32 registers
+  (``flow/scripts/clock_gate_split.tcl``, ``CLOCK_GATE_GROUP``). The groups are
+  found by halving the gate's registers along the longer side of their box, and
+  each copy stands in the middle of its group with the gate's clock, enable and
+  test enable. A group of 32 is one leaf of the tree builder, so a gate drives
+  its registers through at most one buffer.
+* The trunk. The tree builder balances the copies, the ungated registers and,
+  at the top, the sixteen tile clock pins from the clock pin, with wires
+  estimated as M5, where the tree is routed. Registers under different gates
+  then share the trunk down to its last one or two levels, and the removal of
+  clock reconvergence pessimism takes the shared part out of their checks.
+  Paths between the levels share only the trunk above the tile pin, and they
+  carry the derate of both trees below it.
+* SRAM and tile clock pins. The tree builder balances these pins with the
+  clock gates' inputs, while the registers hang a gate and a leaf buffer lower.
+  After the tree, each SRAM takes the nearest net of the trunk through a buffer
+  of its own beside its pin, and every SRAM and tile clock pin gets delay
+  buffers of the size that drives it until its arrival, with the tile's
+  insertion delay from ``build/tile/clock_tree_routed.txt``, comes closest to
+  the mean arrival at the top's registers at SS
+  (``flow/scripts/cts_repair.tcl``). Flat timing checks the result at SS, TT
+  and FF.
+* ``clk_cfg``. The SRAM clock pins are taken off the clock before the tree is
+  built, since the tree builder would put them on the tree of the blocks. 
+  ``clk_cfg`` gets buffers at its root until the mean arrival at its registers
   reaches that of the ``clk_core`` registers that exchange data with them (102
-  registers). In route-13, as in route-11, 13 buffers brought them to
-  573.7 ps against 560.0 ps at the slow corner on estimated wires.
+  registers).
 
-The effect of each step on the routed top is given in ``runs/top-closure.rst``.
+The copies change the netlist after synthesis. The equivalence check proves the
+layout's netlist against the synthesized one register by register, with copies
+of a clock gate allowed, and the synthesized netlist against the RTL, so the
+two proofs cover the copies (``make equiv-tile``, ``make equiv-top``).
+
+The scan chains are stitched after the first global placement, before the
+copies are made, along a serpentine through the die. Neighbours on a chain lie
+close together, so they mostly fall into one group, and those under different
+gates share the trunk as any other pair of registers does.
+
+The tree's skew within a level is bounded at 30 ps (``-max_skew``), because the
+registers on port paths must lie within 5% of the period (37 ps) of the mean
+arrival, against which every port budget counts. Once the tree is built, the
+mode's constraints are read again, so that the port budgets count from the
+registers' mean arrival, and setup and hold are repaired.
+
+Skew
+~~~~
+
+The clock skew of the requirements is measured as the spread of the tree's own
+arrival times of ``clk_core`` over the clock pins of every register and SRAM of
+both levels: the latest arrival less the earliest, with the derates of the
+constraints set to 1. It is measured in the routed layout, flat across the top
+and the sixteen tiles, at SS, TT and FF and in both modes
+(``flow/scripts/flat_timing.tcl``, ``make flat-timing``). Sign-off measures the
+skew within a level in the same way. The derates are left out, because they
+are a margin that every setup and hold check already applies to the paths that
+two registers do not share, and counting them into the skew as well would count
+them twice. The spread with the early and late derates, the earliest early
+arrival to the latest late one, is reported beside it, and so are the
+``clk_cfg`` registers' arrivals, which are balanced at the crossings and not
+counted in the measure.
+
+=============================  ==========  ==========  ==========
+Route-14, func mode (ps)       SS          TT          FF
+=============================  ==========  ==========  ==========
+Top registers, mean            545.2       396.5       310.2
+Tile registers, mean           561.4       406.6       317.3
+SRAMs, mean                    553.9       402.6       314.6
+Earliest, any register         515.1       376.3       291.5
+Latest, any register           593.0       431.5       338.1
+Skew                           77.9        55.2        46.6
+Spread with derates            133.3       95.6        78.1
+``clk_cfg`` registers          589.7 to    411.0 to    308.5 to
+                               604.0       421.3       316.8
+=============================  ==========  ==========  ==========
+
+The shift mode gives the same arrivals. Before the copies and the balanced
+pins, route-13 measured 120.1, 75.1 and 50.6 ps (``runs/clock-structure.rst``).
 
 Checks
 ------
@@ -345,7 +421,7 @@ settings to these targets, and fails on any miss or on an input it cannot read:
 * signal pins and wires on M6 at most in the tile and on M7 at most in the top,
   the grid up to M6 in the tile, and M8 and M9 with no signal pin;
 * every signal pin on its edge, and the west pins in the published order;
-* the tile's cells and taps at most 68% of its core;
+* the tile's cells and taps at 68% of its core, within one point;
 * the 16 tiles in a 4 x 4 array, channels of 12 um at most and free of cells,
   and every tile's pins facing the spine;
 * SRAM pins facing the logic, east in the west band and west in the east band;

@@ -109,8 +109,13 @@ figure $report derated_spread_ps $spread
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set classes {top {} tile {} sram {}}
+set cfg_pins {}
 foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
-  if {"clk_core" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} {
+  set pin_clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+  if {"clk_cfg" in $pin_clocks} {
+    lappend cfg_pins $pin
+  }
+  if {"clk_core" ni $pin_clocks} {
     continue
   }
   set name [get_full_name $pin]
@@ -156,6 +161,19 @@ dict for {class pins} $classes {
   set all_low [expr {min($all_low, $low)}]
   set all_high [expr {max($all_high, $high)}]
 }
+# clk_cfg registers, which exchange data with clk_core registers, beside the measure
+if {![llength $cfg_pins]} {
+  puts "FLAT FAIL $mode $corner: no clk_cfg clock pins"
+  exit 1
+}
+set low 1e30
+set high -1e30
+foreach pin $cfg_pins {
+  set low [expr {min($low, [get_property $pin arrival_min_rise])}]
+  set high [expr {max($high, [get_property $pin arrival_max_rise])}]
+}
+figure $report cfg_earliest_ps [format %.1f $low]
+figure $report cfg_latest_ps [format %.1f $high]
 figure $report clock_earliest_ps [format %.1f $all_low]
 figure $report clock_latest_ps [format %.1f $all_high]
 figure $report clock_skew_ps [format %.1f [expr {$all_high - $all_low}]]
