@@ -5,8 +5,9 @@ SIGNOFF ?= signoff
 .PHONY: all
 all: final-top
 
-# The routed netlists of both levels are proved equal to their RTL. At the top the proof ties the tiles' scan inputs
-# to the scan_in port bits as the RTL does, so the chains into the tiles are left to the scan-shift check.
+# The routed netlists of both levels are proved equal to their synthesized netlists, which are proved equal to the
+# RTL. At the top the proof ties the tiles' scan inputs to the scan_in port bits as the RTL does, so the chains into
+# the tiles are left to the scan-shift check.
 TILE_NETLIST = build/checks/scan/mdet_tile.v
 TOP_NETLIST = build/checks/scan/mdet_top.v
 

@@ -187,6 +187,8 @@ Top with one illegal macro                          fails on the top's macros
 The routed top, with neither miss listed            fails on the top's slack
 Top with hold buffers at 7.00% of the cell area     fails on the top's hold-buffer area
 Top without its hold-buffer share                   fails on the missing key
+Tile with twice its hold-buffer area                fails on the whole block's hold-buffer
+                                                    area
 Tile with an unreadable hold figure                 fails on the unparsed line
 No tile report                                      fails on the missing file
 ==================================================  ====================================
@@ -196,7 +198,7 @@ non-zero on copies of both final databases with one wire removed, one ``VDD``
 pin disconnected and, at the top, one tile moved onto another, one unplaced
 and one moved outside the core, which gave four illegal macros.
 
-On the routed build of both levels the check passes with two open items:
+On route-14 the check passes at both levels with nothing open:
 
 =====================  ==============================  ==============================
 Item                   Tile                            Top
@@ -205,13 +207,16 @@ Router markers         0                               0
 Unrouted nets          0                               0
 Supply pins off grid   0                               0
 Illegal macros         0 of 0                          0 of 21
-Setup, slow            +8.5 ps (mission +2.0 ps)       -46.3 ps, TNS -1,070.9 ps, open
-Hold, slow and fast    +22.2 ps, +8.1 ps               -0.2 ps, +4.6 ps, open
-SLVT cells             15.0% of 23,009                 16.9% of 86,501
-Hold-buffer area       4.09%                           8.79%, open
+Setup, slow            +11.5 ps (mission +11.5 ps)     +10.6 ps (mission +10.6 ps)
+Hold, slow and fast    +26.1 ps, +9.8 ps               +16.7 ps, +7.0 ps
+SLVT cells             12.9% of 22,663                 10.0% of 61,769
+Hold-buffer area       3.22%                           5.68%
 =====================  ==============================  ==============================
 
-Over sixteen tiles and the top, 15.4% of 454,645 cells are SLVT.
+Over sixteen tiles and the top, 12.5% of 424,377 cells are SLVT, and hold
+buffers take 3.57% of 61,483.3 um2. The whole block's hold-buffer share was
+added with a case of its own (a tile report whose buffer area is doubled,
+which fails it at 7.66%).
 
 The check reads the flow's own figures. Opens inside a routed net, shorts,
 antennas, the reach of each macro to the grid and the ``shift`` mode's timing
@@ -220,9 +225,15 @@ are left to sign-off.
 Equivalence
 -----------
 
-The last netlist of each level's flow, written from its routed database, is
-proved equal to the RTL of that level with ``scan_en`` held at 0 (``make
-equiv-tile`` and ``make equiv-top``). The scan outputs are taken off both
+Each level is proved equal to its RTL in two steps, with ``scan_en`` held at 0
+(``make equiv-tile`` and ``make equiv-top``). The synthesized netlist is proved
+against the RTL with registers free, since synthesis merges and renames
+registers. The last netlist of the flow, written from the routed database, is
+then proved against the synthesized netlist register by register, where a copy
+of a clock gate may stand for the gate. The flow copies every clock gate for
+groups of at most 32 registers, and a single proof of the routed netlist
+against the RTL found no partner for 14,073 registers and ended without an
+answer (``runs/clock-structure.rst``). The scan outputs are taken off both
 sides, since only the stitched netlist drives them. At the top the tiles and
 the SRAMs are compared at their pins, so the proof covers the top's outputs
 and every pin that drives a tile or an SRAM, and the tile netlist has a proof
@@ -234,25 +245,27 @@ reads a copy of the netlist in which those pins are tied to the port bits as
 in the RTL, and it stops with an error unless it finds the sixteen instances
 ``g_tile[i].u_tile``, with i from 0 to 15, each with one two-bit ``scan_in``
 connection. The chains into the tiles are left out of the proof and are
-covered by the scan check, which shifts through them. The proof was also run
-on a copy of the routed top with two ``bc_data`` bits of one tile swapped, and
-it failed there with exit 1.
+covered by the scan check, which shifts through them and through the copies'
+test enables.
 
-The results below are those of the routed netlists of the runs ``tile-route,
-margin 10`` and ``top-route, route-2``, with the checker's wall time on four
-threads.
+Results on route-14, with the checker's wall time on four threads:
 
-=================================================  ==================================  ======
-Netlist                                            Result                              Time
-=================================================  ==================================  ======
-Tile, routed                                       equal (exit 0), 73 outputs          14 s
-Top, routed                                        equal (exit 0), 172 outputs and     10 s
-                                                   5,285 tile and SRAM pins
-Top, routed, bits 0 and 1 of ``bc_data`` at        not equal (exit 1), first at        68 s
-``g_tile[5].u_tile`` swapped                       ``g_tile[5].u_tile.bc_data[1]``
-Top, routed, tile ``scan_in`` pins left on the     not equal (exit 1), first at        68 s
-chains                                             ``g_tile[1].u_tile.scan_in[1]``
-=================================================  ==================================  ======
+===================================================  =========================================  ======
+Proof                                                Result                                     Time
+===================================================  =========================================  ======
+Tile, synthesized against the RTL                    equal (exit 0)                             13 s
+Tile, routed against synthesized                     equal (exit 0), 103 gate copies            2 s
+Top, synthesized against the RTL                     equal (exit 0)                             9 s
+Top, routed against synthesized                      equal (exit 0), 380 gate copies, 21        3 s
+                                                     tiles and SRAMs at their pins
+Top, routed, one copy of the minimum tree's gate     no answer (exit 2), 380 registers without  7 s
+with its enable tied to 1                            a partner, so the target fails
+===================================================  =========================================  ======
+
+Earlier single proofs of the routed netlists against the RTL, before the
+copies, also failed as they should on a top with two ``bc_data`` bits of one
+tile swapped and on one with the tiles' ``scan_in`` pins left on the chains
+(exit 1 each, runs ``top-route, route-2``).
 
 Resets
 ------
