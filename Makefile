@@ -196,10 +196,30 @@ handoff: handoff-tile handoff-top
 handoff-tile handoff-top: handoff-%: $(handoff_dir)/%/files.txt
 	@cat $<
 
+# leakage of each level at SS, TT and FF, and the clock arrival at the tile pins, one corner a session
+corner_dir := build/corners
+corner_runs := $(foreach level,tile top,$(foreach corner,SS TT FF,$(level)_$(corner)))
+corner_lib_name = $(if $(filter SS,$(1)),SLOW,$(if $(filter TT,$(1)),TYPICAL,FAST))
+
+$(corner_dir)/%.txt: $$(scan_dir)/mdet_$$(firstword $$(subst _, ,$$*)).v flow/scripts/corner_report.tcl
+	mkdir -p $(@D)
+	level=$(firstword $(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
+	CORNER_NAME=$$corner DESIGN=mdet_$$level NETLIST=$(scan_dir)/mdet_$$level.v CORNER_REPORT=$@ \
+	SPEF=build/$$level/results/asap7/mdet_$$level/base/6_final.spef MODE_SDC_FILE=flow/constraints/mdet_$${level}_func.sdc \
+	LIBERTY_FILES="$(call flow_libs,$(firstword $(subst _, ,$*)),$(call corner_lib_name,$(lastword $(subst _, ,$*))))" \
+	sta -no_init -no_splash -exit -threads 2 flow/scripts/corner_report.tcl > $(@:.txt=.log) 2>&1 \
+		|| { grep -E 'CORNER FAIL|Error' $(@:.txt=.log); tail -5 $(@:.txt=.log); rm -f $@; exit 1; }
+	cat $@
+
+.PHONY: corner-reports
+corner-reports: $(addprefix $(corner_dir)/,$(addsuffix .txt,$(corner_runs)))
+
 # whole sign-off runs, which pass on SIGNOFF PASS alone
 # Each run keeps build/signoff/NAME, where the top's run finds the tile's, and renews runs/signoff.csv.
+# SIGNOFF_RELEASE=1 applies the release bars as well, under which an open item fails.
+SIGNOFF_RELEASE ?=
 signoff_run = mkdir -p build/signoff; \
-	$(SIGNOFF) run signoff/$(1).toml --record -j 4 2>&1 | tee build/signoff/$(1).log; \
+	$(SIGNOFF) run signoff/$(1).toml --record $(if $(SIGNOFF_RELEASE),--release) -j 4 2>&1 | tee build/signoff/$(1).log; \
 	grep -q '^SIGNOFF PASS' build/signoff/$(1).log
 
 .PHONY: signoff-tile signoff-top
@@ -211,7 +231,7 @@ signoff-top: final-top
 
 # Sign-off from a clean checkout, outside CI: both levels to GDS with their views, both whole runs and the checks
 # that the command does not make. Every step runs even after a failure, and the target fails if any step did.
-signoff_steps := final-tile views-tile final-top views-top handoff signoff-tile signoff-top flat-timing \
+signoff_steps := final-tile views-tile final-top views-top handoff signoff-tile signoff-top flat-timing corner-reports \
 	check-floorplan check-routed scan latency fourstate resets formal
 signoff_logs := build/signoff/steps
 
