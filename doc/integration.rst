@@ -8,8 +8,8 @@ over with it, because the top's timing models the tiles by the tile's views and
 its parasitics stop at the tile pins. Every instance ``g_tile[i].u_tile``
 takes the same netlist, views and parasitics.
 
-Unless a table names another run, the figures below come from route-13 and
-from the whole sign-off runs ``tile-whole`` and ``whole-3`` made on it. Each
+Unless a table names another run, the figures below come from route-14 and
+from the whole sign-off runs ``tile-whole-2`` and ``whole-4`` made on it. Each
 table names its run, so that it can be refreshed alone when the layout
 changes.
 
@@ -129,7 +129,7 @@ the die, and the core is inset 1.08 um on every side.
 =====  ===============  ================================  ===========================
 Level  Die (um)         Core (um)                         Rows
 =====  ===============  ================================  ===========================
-tile   69.66 x 77.76    x 1.08 to 68.58, y 1.08 to 76.68  1,250 sites by 280 rows
+tile   66.312 x 73.98   x 1.08 to 65.232, y 1.08 to 72.9  1,188 sites by 266 rows
 top    464.40 x 371.52  x 1.08 to 463.32,                 8,560 sites by 1,368 rows
                         y 1.08 to 370.44
 =====  ===============  ================================  ===========================
@@ -160,7 +160,7 @@ north  M5     AXI4-Lite, clocks, resets and scan
 
 Every signal pin is a shape 0.4 um long and 0.024 um wide across its edge, and
 the positions below are the centres of the shapes, read from the routed DEF of
-route-13. The west pins stand at x = 0.2 um on M4, in this published order
+route-14. The west pins stand at x = 0.2 um on M4, in this published order
 from north to south:
 
 =================  ======================================  ===================  ===========
@@ -185,14 +185,14 @@ The north pins stand at y = 371.32 um on M5:
 =========================================================  =====================
 Pins                                                       x (um)
 =========================================================  =====================
-``axil_*``                                                 1.980 to 70.716
-``clk_cfg``, ``rst_cfg_n``, ``scan_en``                    71.388, 72.060, 72.684
-``scan_in[32]``, ``scan_out[32]``                          73.356, 73.980
-``scan_in[k]``, ``scan_out[k]``, k = 0 to 7                78.012 to 143.676
-``scan_in[k]``, ``scan_out[k]``, k = 8 to 15               157.644 to 223.308
-``rst_core_n``, ``clk_core``                               229.308, 231.324
-``scan_in[k]``, ``scan_out[k]``, k = 16 to 23              237.324 to 302.988
-``scan_in[k]``, ``scan_out[k]``, k = 24 to 31              317.004 to 382.620
+``axil_*``                                                 1.980 to 80.268
+``clk_cfg``, ``rst_cfg_n``, ``scan_en``                    81.036, 81.756, 82.524
+``scan_in[32]``, ``scan_out[32]``                          83.244, 84.012
+``scan_in[k]``, ``scan_out[k]``, k = 0 to 7                87.996 to 150.300
+``scan_in[k]``, ``scan_out[k]``, k = 8 to 15               164.316 to 226.620
+``rst_core_n``, ``clk_core``                               232.620, 234.636
+``scan_in[k]``, ``scan_out[k]``, k = 16 to 23              240.636 to 302.940
+``scan_in[k]``, ``scan_out[k]``, k = 24 to 31              316.956 to 379.260
 =========================================================  =====================
 
 The tile's signal pins are all on its south edge, on M5, and its supply pins
@@ -210,8 +210,8 @@ Clock           Period (ps)  Frequency   Origin
                                          block, rising edges aligned at the ports
 ==============  ===========  ==========  =========================================
 
-Both clocks enter on the north edge, ``clk_core`` at x = 231.324 um over the
-middle of the tile array and ``clk_cfg`` at x = 71.388 um over the west band.
+Both clocks enter on the north edge, ``clk_core`` at x = 234.636 um over the
+middle of the tile array and ``clk_cfg`` at x = 81.036 um over the west band.
 Paths between them are timed as synchronous, so the chip must deliver the
 rising edges of both clocks together at the ports (specification, section
 Clocks, resets and modes). The constraints take an uncertainty of 25 ps for
@@ -237,26 +237,65 @@ with the delivered SPEF, which at the top are 8 to 15 ps lower, because
 sign-off extracts the layout again.
 
 The tile's timing models give its insertion delay at its clock pin as a table
-over the input slew. At zero slew (route-13 views):
+over the input slew. At zero slew (route-14 views):
 
 ==========================  ==========  ==========  ==========
 Tile clock tree path (ps)   SS          TT          FF
 ==========================  ==========  ==========  ==========
-minimum                     151.0       108.9       84.2
-maximum                     181.2       130.3       102.3
+minimum                     156.3       111.1       85.6
+maximum                     183.3       131.2       102.0
 ==========================  ==========  ==========  ==========
 
-The arrival of ``clk_core`` at the sixteen tile clock pins spreads as below
-(route-13, top timed with the tile's models and the final SPEF, earliest and
-latest arrival with derates):
+After the tree, each tile's clock pin is delayed until its arrival with the
+tile's insertion delay meets the mean arrival at the top's registers
+(Floorplan, power grid and clocking, section Clocking). The arrival of
+``clk_core`` at the sixteen tile clock pins then spreads as below (route-14,
+top timed with the tile's models and the final SPEF, ``make corner-reports``):
 
-==========================  ==========  ==========  ==========
-Tile clock pins (ps)        SS          TT          FF
-==========================  ==========  ==========  ==========
-earliest                    247.1       190.8       157.4
-latest                      337.3       256.4       208.2
-skew                        90.3        65.6        50.8
-==========================  ==========  ==========  ==========
+==============================  ==========  ==========  ==========
+Tile clock pins (ps)            SS          TT          FF
+==============================  ==========  ==========  ==========
+earliest, tree's own            351.9       257.4       202.8
+latest, tree's own              403.5       296.6       233.7
+spread, tree's own              51.6        39.2        30.9
+earliest with early derate      334.4       244.5       192.6
+latest with late derate         423.7       311.4       245.4
+==============================  ==========  ==========  ==========
+
+The registers of both levels then arrive within the skew below, measured flat
+across the top and the sixteen tiles as the tree's own arrivals at every
+register and SRAM clock pin (``make flat-timing``, route-14, func mode; the
+shift mode gives the same arrivals):
+
+==============================  ==========  ==========  ==========
+Clock arrival (ps)              SS          TT          FF
+==============================  ==========  ==========  ==========
+top registers, mean             545.2       396.5       310.2
+tile registers, mean            561.4       406.6       317.3
+SRAM clock pins, mean           553.9       402.6       314.6
+skew over all                   77.9        55.2        46.6
+spread with the derates         133.3       95.6        78.1
+==============================  ==========  ==========  ==========
+
+Stall and broadcast
+-------------------
+
+The stall and the broadcast word reach every tile's pipeline enables and input
+registers in one cycle. Flat timing of route-14 across the top and the sixteen
+tiles gives their worst slack in ps (``make flat-timing``):
+
+=====  ==========  ==========  ==========  ==========  ==========
+Mode   Path        Check       SS          TT          FF
+=====  ==========  ==========  ==========  ==========  ==========
+func   stall       setup       +91.9       +259.4      +355.1
+func   stall       hold        +181.5      +125.4      +88.8
+func   broadcast   setup       +55.8       +266.4      +380.6
+func   broadcast   hold        +115.7      +71.7       +42.2
+shift  stall       setup       +9,351.1    +9,518.7    +9,614.3
+shift  stall       hold        +181.5      +125.4      +88.8
+shift  broadcast   setup       +9,315.1    +9,525.6    +9,639.9
+shift  broadcast   hold        +115.7      +71.7       +42.2
+=====  ==========  ==========  ==========  ==========  ==========
 
 Resets
 ------
@@ -377,16 +416,17 @@ total (estimate)                     273.4
 ===================================  ============
 
 Leakage does not depend on the workload. At each corner, from the Liberty
-views of the cells and SRAMs (route-13 netlists, OpenSTA), it is:
+views of the cells and SRAMs (route-14 netlists, ``make corner-reports``, one
+corner a session), it is:
 
 ===================================  ==========  ==========  ==========
 Leakage (mW)                         SS          TT          FF
 ===================================  ==========  ==========  ==========
-one tile                             0.235       0.033       0.021
-16 tiles                             3.76        0.53        0.34
-top's own cells                      0.54        0.08        0.05
-five SRAMs (estimate)                0.64        0.64        0.64
-whole block (estimate)               4.94        1.25        1.03
+one tile                             0.226       0.032       0.020
+16 tiles                             3.62        0.51        0.32
+top's own cells and five SRAMs       1.13        0.71        0.69
+(estimate)
+whole block (estimate)               4.75        1.22        1.01
 ===================================  ==========  ==========  ==========
 
 The SRAMs' leakage is that of their typical view at every corner.

@@ -37,7 +37,11 @@ Record                      Decision
 ``top-closure.rst``         stall register per column, no crosstalk repair, SRAM
                             clocks and ``clk_cfg`` balanced, repair on the routed
                             top, clock gates at port-driven enables (route-13)
+``clock-structure.rst``     tile outline at 68% placed, clock gates copied for groups
+                            of 32 registers, SRAM and tile clock pins balanced,
+                            routed repair margins (route-14)
+``flow-signoff-gap.rst``    causes of the slack gap between the flow and sign-off
 ``signoff.csv``             the sign-off record of both levels, written by
-                            ``signoff run ... --record`` in the whole runs
-                            ``tile-whole`` and ``whole-3``; not edited by hand
+                            ``signoff run ... --record`` in the whole runs of
+                            the release; not edited by hand
 ==========================  ==========================================================
