@@ -60,9 +60,10 @@ top's models time the tiles by the tile's models and the SRAMs by the kit's
 views. Each model gives the insertion delay of its clock pins as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables (see Clocks).
 
-The pins of the LEF view and of the three timing models of the tile (route-13)
-were compared with the ports of the tile's netlist: 362 signal pins, with the same
-names and directions in each, and the supply pins ``VDD`` and ``VSS``. The
+On route-14 the tile's LEF view has the same 362 signal pins as the ports of
+its netlist, by name, and the supply pins ``VDD`` and ``VSS``, and each of the
+three timing models has 362 pins. On route-13 the names and directions of the
+models' pins were also compared with the netlist and agreed. The
 tile's abstract uses M1 to M6 only, its supply pins are its M6 straps, and it
 obstructs M1 to M6 over the whole outline. The top's abstract, with 495 signal
 pins, obstructs M1 to M9 and has its supply pins on M9. Both abstracts also
@@ -99,26 +100,26 @@ database, so their slack differs from sign-off's, which extracts the layout
 again.
 
 Slack in ps with the flow's constraints and with the delivered ones, and the
-largest difference over all figures, from ``make handoff`` on route-13. The
+largest difference over all figures, from ``make handoff`` on route-14. The
 top's figures are estimates, because they rest on the SRAMs' typical-only
 views.
 
-=====  =====  ======  ===============  ===============  ==========================
+=====  =====  ======  ===============  ===============  ==============================
 Level  Mode   Corner  Setup, worst     Hold, worst      Largest difference
-=====  =====  ======  ===============  ===============  ==========================
-tile   func   SS      8.53 / 8.53      22.18 / 22.18    1.09, hold at ``bc_data[100]``
-tile   func   FF      172.50 / 170.44  8.71 / 8.30      2.06, worst setup
-tile   shift  SS      3808.16 /        56.32 / 56.32    0.00
-                      3808.16
-tile   shift  FF      3890.21 /        17.64 / 17.68    0.07, setup at ``stall``
-                      3890.14
-top    func   SS      2.96 / 3.03      28.91 / 28.91    0.58, hold at ``chan_data[102]``
-top    func   FF      128.43 / 126.28  10.74 / 10.74    2.15, setup at ``sym_ready``
-top    shift  SS      4175.49 /        33.16 / 33.16    0.16, setup at ``chan_data[0]``
-                      4175.34
-top    shift  FF      4299.60 /        12.81 / 12.81    1.79, setup at ``chan_data[103]``
-                      4301.39
-=====  =====  ======  ===============  ===============  ==========================
+=====  =====  ======  ===============  ===============  ==============================
+tile   func   SS      13.81 / 13.81    26.05 / 26.05    0.24, setup at ``bc_data[103]``
+tile   func   FF      173.34 / 173.16  9.79 / 9.79      0.18, worst setup
+tile   shift  SS      3800.78 /        47.32 / 47.32    0.00
+                      3800.78
+tile   shift  FF      3890.70 /        19.25 / 19.25    0.00
+                      3890.70
+top    func   SS      9.45 / 10.48     21.40 / 22.15    1.04, setup at ``llr_data[24]``
+top    func   FF      143.12 / 143.63  9.50 / 9.90      0.52, setup at ``chan_data[112]``
+top    shift  SS      4192.52 /        27.60 / 26.26    1.40, worst setup
+                      4191.12
+top    shift  FF      4318.14 /        8.80 / 7.56      1.25, hold at ``chan_data[100]``
+                      4316.97
+=====  =====  ======  ===============  ===============  ==============================
 
 Outline and layers
 ------------------
