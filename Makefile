@@ -216,10 +216,11 @@ corner-reports: $(addprefix $(corner_dir)/,$(addsuffix .txt,$(corner_runs)))
 
 # whole sign-off runs, which pass on SIGNOFF PASS alone
 # Each run keeps build/signoff/NAME, where the top's run finds the tile's, and renews runs/signoff.csv.
-# SIGNOFF_RELEASE=1 applies the release bars as well, under which an open item fails.
+# SIGNOFF_RELEASE=1 makes the runs release runs, under which an open item fails. The command compares a release
+# run's figures with the record, so such a run writes none.
 SIGNOFF_RELEASE ?=
 signoff_run = mkdir -p build/signoff; \
-	$(SIGNOFF) run signoff/$(1).toml --record $(if $(SIGNOFF_RELEASE),--release) -j 4 2>&1 | tee build/signoff/$(1).log; \
+	$(SIGNOFF) run signoff/$(1).toml $(if $(SIGNOFF_RELEASE),--release,--record) -j 4 2>&1 | tee build/signoff/$(1).log; \
 	grep -q '^SIGNOFF PASS' build/signoff/$(1).log
 
 .PHONY: signoff-tile signoff-top
