@@ -3,18 +3,18 @@ mdet_tile,bench_cycles,9758
 mdet_tile,bench_cycles_per_pair,8
 mdet_tile,bench_steady_end_ns,6615.6
 mdet_tile,bench_steady_start_ns,1287.6
-mdet_tile,cell_area_um2,3289.93
-mdet_tile,core_area_um2,5103
-mdet_tile,die_area_um2,5416.76
+mdet_tile,cell_area_um2,3300.33
+mdet_tile,core_area_um2,4607.4
+mdet_tile,die_area_um2,4905.76
 mdet_tile,excepted_endpoints,0
 mdet_tile,exceptions,2
-mdet_tile,hold_slack_ns,0.007812
+mdet_tile,hold_slack_ns,0.009523
 mdet_tile,period_ns,0.74074
-mdet_tile,power_mw,12.0954
-mdet_tile,setup_slack_ns,0.017631
+mdet_tile,power_mw,12.3271
+mdet_tile,setup_slack_ns,0.01957
 mdet_tile,synth_cells,20187
-mdet_tile,timed_endpoints,15016
-mdet_tile,wire_length_um,88245.3
+mdet_tile,timed_endpoints,15222
+mdet_tile,wire_length_um,85968
 mdet_top,bench_cycles,9758
 mdet_top,bench_cycles_per_pair,8
 mdet_top,bench_steady_end_ns,6615.6
