@@ -98,19 +98,20 @@ tied low                                           bits on chain 1 alone
 Results
 ~~~~~~~
 
-On the routed netlists of the runs ``tile-route, margin 10`` and
-``top-route, route-2`` every chain passes at both levels, as it did on the
-placed netlists of the run ``top-mission-paths``. The tile has 3,708 scan flip-flops and the top 10,149. Each top
-chain passes the AND2 gates with ``scan_en`` at its two ports.
+On the routed netlists of route-14 every chain passes at both levels, through
+the copies of the clock gates, as it did on the earlier routes and on the
+placed netlists of the run ``top-mission-paths``. The tile has 3,708 scan
+flip-flops and the top 10,153. Each top chain passes the AND2 gates with
+``scan_en`` at its two ports.
 
 =====  ==============================================  ===========  =============
 Level  Chains                                          Flip-flops   Polarity
 =====  ==============================================  ===========  =============
 tile   0, 1                                            1,854        non-inverting
-top    1, 4, 5, 9, 13, 18, 24, 28                      2,168 (314   non-inverting
+top    2, 3, 6, 7, 9, 11, 15, 19, 21, 22, 27, 28       2,168 (314   non-inverting
                                                        top, 1,854
                                                        tile)
-top    the other 24 of chains 0 to 31                  2,167 (313   inverting
+top    the other 20 of chains 0 to 31                  2,167 (313   inverting
                                                        top, 1,854
                                                        tile)
 top    32                                              125          inverting
@@ -118,9 +119,9 @@ top    32                                              125          inverting
 
 The top has eight plain flip-flops, those of ``u_core_reset_sync``,
 ``u_west_reset_sync``, ``u_east_reset_sync`` and ``u_cfg_reset_sync``. The
-tile trace takes 2 s and its simulation under 1 s. The top trace takes 9 s
-and its simulation 6 s, for 58,000 top cells and sixteen tiles of 21,000.
-Writing each netlist takes about 3 s and the self-test about 45 s.
+tile trace takes 2 s and its simulation 1 s. The top trace takes 5 s and its
+simulation 30 s, for 62,000 top cells and sixteen tiles of 22,700. Writing
+each netlist takes about 3 s and the self-test about 20 s.
 
 Not covered
 ~~~~~~~~~~~
