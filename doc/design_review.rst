@@ -70,8 +70,8 @@ The copied clock gates, the balanced SRAM and tile clock pins, the skew
 measure and the redrawn tile and array changed the clocking plan after RTL
 freeze. The plan was reviewed again in the same way, from the requirements and
 the plan alone, and the closure of route-13's open targets is listed with it.
-The runs named are route-14 and its whole sign-off runs ``tile-whole-2`` and
-``whole-4``.
+The runs named are route-14 and the whole sign-off runs of its release run
+(``runs/release-1.0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +101,7 @@ The runs named are route-14 and its whole sign-off runs ``tile-whole-2`` and
      - On one path the flow read -4.2 ps, a plain timing session on its parasitics -5.9 ps and sign-off -1.4 ps.
      - medium
      - The causes are the flow's extraction, the router's timer, both corners in one session and constraints read before extraction (``runs/flow-signoff-gap.rst``). The routed repair extracts first and aims at 10 ps of setup and 7 ps of hold.
-     - whole runs ``tile-whole-2`` and ``whole-4``
+     - the release run's whole runs of both levels
    * - 14
      - Three top mutants survived: the read-ahead limit of the LLR buffer, ``~lower[2]`` in the minimum tree and the reset of the symbol port's push.
      - medium
@@ -121,7 +121,7 @@ The runs named are route-14 and its whole sign-off runs ``tile-whole-2`` and
      - The stall ends at clock-gate enables, and the copies are clocked a gate and up to one buffer ahead of the register mean that the stall's budget counts from.
      - medium
      - None to the plan. The tile's sign-off times the enables against their copies' clocks, and flat timing gives the stall's slack at each corner.
-     - ``tile-whole-2`` slack, flat stall setup +91.9 ps at SS
+     - the tile's sign-off ``slack`` in the release run, flat stall setup +91.9 ps at SS
    * - 18
      - The tree builder balances the copies, so the registers behind them lag the ungated registers, and ``-max_skew`` bounds the copies rather than the registers.
      - medium
@@ -136,7 +136,7 @@ The runs named are route-14 and its whole sign-off runs ``tile-whole-2`` and
      - The 30 ps bound of the tree is raw, while the 37 ps window of the port registers around the mean is checked with derates.
      - medium
      - None to the plan. Sign-off judges the port registers' distance from the mean at each corner.
-     - sign-off ``timing`` in ``tile-whole-2`` and ``whole-4``
+     - sign-off ``slack`` and ``clocks`` at both levels in the release run
    * - 21
      - Pessimism removal does not reach below the point where a tile pin leaves the top's tree, so the broadcast, stall and tile-output paths carry the derate of both trees.
      - low

@@ -305,10 +305,10 @@ Grid of M8 and M9                      VDD             VSS
 Share of the top                       2.4%            2.4%
 =====================================  ==============  ==============
 
-The worst drop is at ``u_sym_ram1`` in both rails, and the tiles see at most
-1.3 mV at the top. Denser M7 straps over the west band, which no spine wire
+The worst drop of both rails lies at the west SRAM stack in the release run.
+Denser M7 straps over the west band, which no spine wire
 crosses, would be the next step if the workload's power grows. The tile's own
-drop is 0.44%, within its share.
+drop is 0.39% in the release run, within its share.
 
 Clocking
 --------

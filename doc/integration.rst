@@ -9,7 +9,8 @@ its parasitics stop at the tile pins. Every instance ``g_tile[i].u_tile``
 takes the same netlist, views and parasitics.
 
 Unless a table names another run, the figures below come from route-14 and
-from the whole sign-off runs ``tile-whole-2`` and ``whole-4`` made on it. Each
+from the release run on it, the clean ``make signoff`` of release 1.0
+(``runs/release-1.0.rst``). Each
 table names its run, so that it can be refreshed alone when the layout
 changes.
 
@@ -222,15 +223,15 @@ The insertion delay of a clock is the mean arrival at its registers, midway
 between the early and late arrival, with the 5% derates. The chip's tree
 balances the block's clock pins against the top's insertion delay. Inside the
 top, each tile's clock pin is driven early by the tile's own insertion delay.
-Sign-off measured these (``clock_arrival`` figures of ``whole-3`` and
-``tile-whole``, func mode):
+Sign-off measured these (``clock_arrival`` figures of the release run's whole
+runs of both levels, func mode; the shift mode gives the same):
 
 ==========================  ==========  ==========  ==========
 Insertion delay (ps)        SS          TT          FF
 ==========================  ==========  ==========  ==========
-top, ``clk_core``           490.6       367.1       294.3
-top, ``clk_cfg``            536.3       374.5       281.7
-tile, ``clk_core``          179.2       128.1       99.2
+top, ``clk_core``           546.6       398.4       312.5
+top, ``clk_cfg``            597.7       416.7       313.0
+tile, ``clk_core``          178.6       127.4       98.8
 ==========================  ==========  ==========  ==========
 
 The comments of the delivered constraints give the same arrivals as computed
@@ -329,7 +330,7 @@ taken to be clocked at the same moment as the block's registers on average. An
 input budget is the time that the chip may take from its clock edge, as it
 arrives at the block's registers, to the port. An output budget is the time
 that the chip needs from the port to that edge one cycle later. At SS, for
-example, a symbol input may arrive 490.6 + 296 = 786.6 ps after the edge at the
+example, a symbol input may arrive 546.6 + 296 = 842.6 ps after the edge at the
 ``clk_core`` port. The early bound is 0 at every port. These are the values of
 the top's mission constraints:
 
@@ -391,9 +392,9 @@ drops of the two levels add. Sign-off measured:
 =====  ==========  ==================================  ==========
 Level  Share       Static drop at TT                   Run
 =====  ==========  ==================================  ==========
-tile   0.6%        0.44% (3.1 mV)                      tile-whole
-top    2.4%        ``VDD`` 2.24% (15.7 mV), ``VSS``    whole-3
-                   1.60% (11.2 mV)
+tile   0.6%        0.39% (2.7 mV)                      release
+top    2.4%        ``VDD`` 2.22% (15.6 mV), ``VSS``    release
+                   1.53% (10.7 mV)
 =====  ==========  ==================================  ==========
 
 The top's figures are estimates, because the SRAMs' currents rest on their
@@ -403,17 +404,17 @@ Power
 -----
 
 Sign-off computes the power at TT on the sustained workload of the testbench
-(one pair per 8 cycles, ``whole-3``). The tiles count with the power of the
-tile's own run (``tile-whole``) and the SRAMs with what their Liberty views
-give, so the SRAMs' share and the total are estimates.
+(one pair per 8 cycles, the release run). The tiles count with the power of
+the tile's own run and the SRAMs with what their Liberty views give, so the
+SRAMs' share and the total are estimates.
 
 ===================================  ============
 Part                                 Power (mW)
 ===================================  ============
-16 tiles, 12.1 mW each               193.5
+16 tiles, 12.33 mW each              197.2
 five SRAMs (estimate)                39.9
-top's own cells                      40.0
-total (estimate)                     273.4
+top's own cells                      39.9
+total (estimate)                     277.0
 ===================================  ============
 
 Leakage does not depend on the workload. At each corner, from the Liberty

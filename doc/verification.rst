@@ -515,7 +515,8 @@ Symbol port reset  ``mdet_sym_buffer.sv:41``, reset of         the proof of ``te
 The figures below come from sign-off's mutant check with its own draw, in
 the whole run whole-3 and in a run of ``signoff run signoff/mdet_top.toml
 --only lock,design,bench,mutants`` on the testbench and cases described here.
-Every bench run passed in both.
+Every bench run passed in both. The whole run of the top in the release run
+gives the same figures (100% and 95%).
 
 ==============================  ===================  ===================
 Draw                            whole-3              These tests

@@ -26,12 +26,12 @@ tile-68                     tile   placement  +26.5     0           +0.7       0
 groups, tile                tile   GDS        +7.5      0           +8.9       not run   0           3,286
 groups, top                 top    GDS        +14.7     0           +8.2       not run   0           8,687
 route-14, tile              tile   GDS        +19.6     0           +9.5       0         0           3,300
-route-14, top               top    GDS        @TOPWNS@  0           @TOPHOLD@  0         0           @TOPAREA@
+route-14, top               top    GDS        +10.6     0           +8.0       0         0           8,678
 ==========================  =====  =========  ========  ==========  =========  ========  ==========  ==========
 
 Runs tile-68, groups and route-14 are recorded in ``clock-structure.rst``.
 The current flow is route-14, whose whole
-sign-off runs are ``tile-whole-2`` and ``whole-4``. Routes 2 to 12 of the top
+sign-off runs are those of the release run (``release-1.0.rst``). Routes 2 to 12 of the top
 are in ``top-closure.rst`` and ``top-route.rst`` with their figures. The rows
 of run ``groups`` give the flow's own routed slack, because no whole sign-off
 run was made on it.
@@ -51,5 +51,5 @@ top-closure, route-13       +28.7     65,676    59.6%        10.7%  10,669      
 groups, tile                +23.0     22,330    71.8%        13.1%  1,064         91.6 (2.8%)
 groups, top                 +6.1      61,734    54.6%        13.2%  6,089         499.4 (5.8%)
 route-14, tile              +25.2     22,663    72.1%        12.9%  1,397         106.2 (3.2%)
-route-14, top               @TOPHOLDSS@     61,769    @TOPUTIL@        10.0%  6,130         493.1 (5.7%)
+route-14, top               +20.6     61,769    54.6%        10.0%  6,130         493.1 (5.7%)
 ==========================  ========  ========  ===========  =====  ============  ================

@@ -9,40 +9,46 @@ pair-metric tile `mdet_tile`, with two metric lanes per tile (`LANES = 2`).
 
 ![Top level as placed: the 4 x 4 tile array with its spine, the west SRAM stack, the LLR SRAMs and the south-east keep-out](doc/images/top_placed.png)
 
-**Release 1.0: both levels signed off, nothing open.** @STATUS@
+**Release 1.0: both levels signed off, nothing pending.** Release 1.0 is route-14 at
+commit `d1347d5`. One `make signoff` from a clean checkout of that commit,
+with `build/` empty, ends in `SIGNOFF PASS` at both levels (the sign-off
+command's whole runs, recorded in `runs/signoff.csv`), every check of the
+project's own passes, and `signoff/pending` is empty. The record of that run
+is `runs/release-1.0.rst`. The RTL is frozen at commit `e193b6a`.
 
 ## Targets and results
 
-Figures come from the release run @RUN@ on commit `@COMMIT@`: the whole
-sign-off runs of the tile and the top (`signoff run ... --record --release`),
-flat timing, the corner reports and the project's own checks, all made by one
-`make signoff SIGNOFF_RELEASE=1` from a clean checkout with `build/` empty.
+Figures come from the release run on commit `d1347d5`: the whole sign-off
+runs of the tile and the top (`signoff run ... --record`), flat timing, the
+corner reports and the project's own checks, all made by one `make signoff`
+from a clean checkout with `build/` empty. The layout is route-14
+(`runs/clock-structure.rst`).
 
 | Target | Required | Measured | Check |
 |---|---|---|---|
 | Sustained throughput | 8 cycles per pair | 8.000 cycles per pair on RTL and on the routed top's gate simulation | bench `workload`, sign-off `bench` and `gatesim` |
 | Latency, symbol SRAM read to LLR SRAM write | at most 44 cycles | 36 (two lanes), 44 (one lane) | latency check |
 | Bench runs | all pass | 12 of 12 on RTL and on the synthesized and routed netlists, 15 reset runs, the formal proof of the symbol port under reset | sign-off `bench`, `gatesim`; `make resets`, `make formal` |
-| Mutants caught | 85% overall, 70% control | top @TMUT@; tile @LMUT@ | sign-off `mutants` |
-| Line and branch coverage | 90% | top @TCOV@; tile @LCOV@ | sign-off `coverage`, also in CI |
+| Mutants caught | 85% overall, 70% control | top 100.0%, 95%; tile 96.7%, 95% | sign-off `mutants` |
+| Line and branch coverage | 90% | top 99.6%, 98.4%; tile 100%, 100% | sign-off `coverage`, also in CI |
 | Control outputs known after reset | no X | none | four-state check |
-| Tile setup, SS / TT / FF | >= 0 | func @LSETF@ ps; shift @LSETS@ ps; TNS 0 | sign-off `slack` |
-| Tile hold, SS / TT / FF | >= 0 | @LHOLD@ ps in both modes | sign-off `slack` |
-| Top setup, SS / TT / FF | >= 0 | func @TSETF@ ps; shift @TSETS@ ps; TNS 0 | sign-off `slack` |
-| Top hold, SS / TT / FF | >= 0 | @THOLD@ ps in both modes | sign-off `slack` |
+| Tile setup, SS / TT / FF | >= 0 | func +19.6 / +130.0 / +173.4 ps; shift +3,777 / +3,844 / +3,877 ps; TNS 0 | sign-off `slack` |
+| Tile hold, SS / TT / FF | >= 0 | +25.2 / +16.6 / +9.5 ps in both modes | sign-off `slack` |
+| Top setup, SS / TT / FF | >= 0 | func +10.6 / +101.1 / +144.9 ps; shift +4,183 / +4,268 / +4,312 ps; TNS 0 | sign-off `slack` |
+| Top hold, SS / TT / FF | >= 0 | +20.6 / +13.0 / +8.0 ps in both modes | sign-off `slack` |
 | Flat timing across both levels, func, SS / TT / FF | >= 0 | setup +7.6 / +81.3 / +140.7 ps; hold +23.6 / +16.0 / +9.8 ps | flat timing |
 | Flat timing across both levels, shift, SS / TT / FF | >= 0 | setup +4,176.0 / +4,265.3 / +4,311.5 ps; hold +26.0 / +16.0 / +9.8 ps | flat timing |
 | Clock skew across top and tiles, SS / TT / FF | 120 ps | 77.9 / 55.2 / 46.6 ps in both modes (tree's own arrivals at every register and SRAM of both levels; with the derates 133.3 / 95.6 / 78.1 ps) | flat timing |
-| Clock skew within a level | within sign-off's clock checks | tile @LSKEW@ ps, top @TSKEW@ ps | sign-off `clocks` |
+| Clock skew within a level | within sign-off's clock checks | tile 12.0 ps, top 40.9 ps | sign-off `clocks` |
 | SLVT share | at most 25% | tile 12.9%, top 10.0%, whole block 12.5% | routed check |
 | Hold buffers | under 7% of cell area | tile 3.22%, top 5.68%, whole block 3.57% | routed check |
 | Router DRC | 0 | 0 at both levels | routed check |
-| DRC deck, LVS | no marker beyond a stock block's, clean | 0 judged markers on the windows that the deck draws (@TDRCW@ at the top, @LDRCW@ in the tile); connectivity traced to the cells' pins at both levels | sign-off `drc` and `lvs` |
-| Static IR drop | 0.6% tile, 2.4% top | tile @LIR@, top @TIR@ | sign-off `ir` |
-| Power at TT, workload | estimate 250 mW in the plan | @POWER@ | sign-off `power` |
+| DRC deck, LVS | no marker beyond a stock block's, clean | 0 judged markers on the windows that the deck draws (358 of 1,786 at the top, 36 of 56 in the tile); connectivity traced to the cells' pins at both levels | sign-off `drc` and `lvs` |
+| Static IR drop | 0.6% tile, 2.4% top | tile 0.39% (2.7 mV), top 2.22% (15.6 mV) `VDD`, 1.53% (10.7 mV) `VSS` | sign-off `ir` |
+| Power at TT, workload | estimate 250 mW in the plan | 277.0 mW: the 16 tiles 197.2 mW (12.33 mW each, from the tile's run), the five SRAMs 39.9 mW from their Liberty views (estimate), the top's own cells 39.9 mW | sign-off `power` |
 | Leakage, whole block, SS / TT / FF | none set | 4.75 / 1.22 / 1.01 mW (estimate: SRAMs from their typical view) | corner reports |
 | Tile utilization | 68% at freeze | 68.3% placed (target 68% within one point), 72.1% routed | floorplan check, sign-off `size` |
-| Die area | tile at most 5,160 um2, top at most 172,535 um2 | tile 4,905.8 um2, top 172,534.9 um2 | sign-off `goals` |
+| Die area | tile at most 5,160 um2, top at most 172,535 um2 | tile 4,905.8 um2, top 172,533.9 um2 | sign-off `goals` |
 | Scan chains | shift through every chain | 2 tile and 33 top chains pass on the routed netlists | scan check |
 | Equivalence | layout equal to RTL | synthesized netlists equal to the RTL, routed netlists equal to the synthesized ones with the clock-gate copies, at both levels | `make equiv-tile`, `make equiv-top`, sign-off `equiv` |
 | Channels between tiles | at most 12 um, plain | 10.00 to 10.01 um, no logic | floorplan check |
@@ -130,4 +136,24 @@ files.
 
 ## Open items
 
-@OPEN@
+`signoff/pending` is empty. What the release leaves open, with its figure and
+cause:
+
+* The release bars (`signoff run ... --release`) were applied to the tile
+  (`SIGNOFF PASS`, 28 checks passed, on the same tile GDS, byte for byte) but not to the top. A release run compares its figures with the
+  record, so it can only follow the recording run, and the top's recording run
+  ended too late for a second whole run.
+* About a third of the top's hold buffers (2,044 of 6,130) sit on scan inputs,
+  because the chains are stitched along the placement before the tree is
+  built. Ordering each chain by clock-gate copy after the tree is the next
+  step (`runs/clock-structure.rst`).
+* The top's insertion delay rose from 451.5 to 545.2 ps at SS (mean register
+  arrival) between the first run with the copied gates and route-14, with no
+  change to the tree's settings. It is not traced; skew and hold buffers stay
+  within their targets.
+* The DRC deck at the top runs on a sample of windows (358 of 1,786). The SRAMs
+  have typical-only views, so the top's timing, power and static drop are
+  estimates where they rest on them.
+* The flow's extraction reads 7 to 12% more capacitance than sign-off's. The
+  routed repair aims at 10 ps of setup and 7 ps of hold to cover it
+  (`runs/flow-signoff-gap.rst`).
