@@ -123,7 +123,8 @@ files, runs the whole sign-off of the tile and then of the top with
 `--record`, flat timing, the corner reports and the floorplan, routed, scan,
 latency, four-state, reset and formal checks, and ends with one line per step.
 It goes on past a failed step and fails unless every step passes and both runs
-end in `SIGNOFF PASS`. `SIGNOFF_RELEASE=1` applies the release bars as well.
+end in `SIGNOFF PASS`. With `SIGNOFF_RELEASE=1` the whole runs are release runs,
+which compare their figures with the record instead of writing it.
 `make handoff` collects the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
 and stand-alone constraints of each mode for both levels in `build/handoff/`
 (Integration notes).
