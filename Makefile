@@ -214,6 +214,37 @@ $(corner_dir)/%.txt: $$(scan_dir)/mdet_$$(firstword $$(subst _, ,$$*)).v flow/sc
 .PHONY: corner-reports
 corner-reports: $(addprefix $(corner_dir)/,$(addsuffix .txt,$(corner_runs)))
 
+# power at TT by group, from sign-off's whole runs, and leakage by threshold flavour and group at each corner
+# Nothing here names a stage of the flow as a prerequisite, so that no stage is rebuilt. The leakage sessions run
+# every time, on the routed netlists as they stand, and every missing input fails.
+power_dir := build/power
+power_signoff := build/signoff
+power_leakage := $(addprefix $(power_dir)/leakage/,$(addsuffix .tsv,$(corner_runs)))
+
+$(power_leakage): $(power_dir)/leakage/%.tsv: FORCE
+	mkdir -p $(@D)
+	rm -f $@
+	level=$(firstword $(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
+	CORNER_NAME=$$corner DESIGN=mdet_$$level NETLIST=$(scan_dir)/mdet_$$level.v \
+	CORNER_REPORT=$(@:.tsv=.txt) CORNER_INSTANCES=$@ \
+	SPEF=build/$$level/results/asap7/mdet_$$level/base/6_final.spef MODE_SDC_FILE=flow/constraints/mdet_$${level}_func.sdc \
+	LIBERTY_FILES="$(call flow_libs,$(firstword $(subst _, ,$*)),$(call corner_lib_name,$(lastword $(subst _, ,$*))))" \
+	sta -no_init -no_splash -exit -threads 1 flow/scripts/corner_report.tcl > $(@:.tsv=.log) 2>&1 \
+		|| { grep -E 'CORNER FAIL|Error' $(@:.tsv=.log); tail -5 $(@:.tsv=.log); rm -f $@; exit 1; }
+
+# one level's report: $(call power_report,LEVEL,OPTIONS)
+power_report = $(PYTHON) scripts/power_groups.py --level $(1) --def build/$(1)/final.def $(addprefix --lef ,$($(1)_lefs)) \
+	--power $(power_signoff)/mdet_$(1)/power/instances.tsv --signoff-report $(power_signoff)/mdet_$(1)/report.json \
+	--config signoff/mdet_$(1).toml --record runs/signoff.csv \
+	$(foreach corner,SS TT FF,--leakage $(corner)=$(power_dir)/leakage/$(1)_$(corner).tsv) \
+	--json $(power_dir)/$(1).json $(2) > $(power_dir)/$(1).txt; status=$$?; cat $(power_dir)/$(1).txt; exit $$status
+
+# The top's report adds the sixteen tiles from the tile's summary, so the tile comes first.
+.PHONY: power-groups
+power-groups: $(power_leakage)
+	$(call power_report,tile,)
+	$(call power_report,top,--tile-json $(power_dir)/tile.json)
+
 # whole sign-off runs, which pass on SIGNOFF PASS alone
 # Each run keeps build/signoff/NAME, where the top's run finds the tile's, and renews runs/signoff.csv.
 # SIGNOFF_RELEASE=1 makes the runs release runs, under which an open item fails. The command compares a release

@@ -59,4 +59,18 @@ if {![regexp {\nTotal\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power -> internal switch
 }
 figure $report leakage_mw [format %.3f [expr {1000.0 * $leakage}]]
 close $report
+
+# leakage of each instance, when asked for
+# The table ends with the design's leakage in watts at full precision, against which its reader checks the sum.
+if {[info exists ::env(CORNER_INSTANCES)]} {
+  set design_leakage [lindex [sta::design_power [sta::cmd_scene]] 2]
+  set table [open $::env(CORNER_INSTANCES) w]
+  puts $table "instance\tcell\tleakage_w"
+  foreach inst [sta::network_leaf_instances] {
+    set power [sta::instance_power $inst [sta::cmd_scene]]
+    puts $table [join [list [string map {\\ {}} [get_full_name $inst]] [get_property $inst ref_name] [lindex $power 2]] \t]
+  }
+  puts $table "# total_w $design_leakage"
+  close $table
+}
 exit 0
