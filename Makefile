@@ -118,7 +118,31 @@ handoff_modes := func shift
 handoff_names = $(addprefix mdet_$(1),.gds .lef _SS.lib _TT.lib _FF.lib .v .spef)
 handoff_sources = build/$(1)/final.gds $($(1)_view_files) $(scan_dir)/mdet_$(1).v $($(1)_results)/6_final.spef
 handoff_inputs = build/$(1)/final.gds $($(1)_view_files) $(scan_dir)/mdet_$(1).v $($(1)_results)/6_final.odb \
-	$(foreach mode,$(handoff_modes),flow/constraints/mdet_$(1)_$(mode).sdc) flow/scripts/handoff_sdc.tcl
+	$(foreach mode,$(handoff_modes),flow/constraints/mdet_$(1)_$(mode).sdc) flow/scripts/handoff_sdc.tcl \
+	$(handoff_dir)/$(1)/mdet_$(1)_chains.txt
+
+# scan chains of each level, in shift order, for pattern generation
+# They are written from the netlist that the hand-off delivers, the top's with the tile's chains, into the hand-off
+# folder, where the scan check reads them back, so collect_handoff keeps them when it clears that folder.
+TILE_SCAN_DESCRIPTION ?= $(handoff_dir)/tile/mdet_tile_chains.txt
+TOP_SCAN_DESCRIPTION ?= $(handoff_dir)/top/mdet_top_chains.txt
+
+$(handoff_dir)/tile/mdet_tile_chains.txt: $(scan_dir)/cells.v $(scan_dir)/mdet_tile.v $(scan_script)
+	mkdir -p $(@D)
+	$(PYTHON) $(scan_script) describe --top mdet_tile --netlist $(scan_dir)/mdet_tile.v $(addprefix --model ,$(scan_tile_models)) \
+		--out $@ > $(scan_dir)/mdet_tile_chains.log 2>&1 || { cat $(scan_dir)/mdet_tile_chains.log; exit 1; }
+	tail -1 $(scan_dir)/mdet_tile_chains.log
+
+$(handoff_dir)/top/mdet_top_chains.txt: $(scan_dir)/cells.v $(scan_dir)/mdet_top.v $(scan_dir)/mdet_tile.v $(scan_script) \
+		$(handoff_dir)/tile/mdet_tile_chains.txt
+	mkdir -p $(@D)
+	$(PYTHON) $(scan_script) describe --top mdet_top --netlist $(scan_dir)/mdet_top.v --tile-netlist $(scan_dir)/mdet_tile.v \
+		--tile-description $(handoff_dir)/tile/mdet_tile_chains.txt $(addprefix --model ,$(scan_top_models)) \
+		--out $@ > $(scan_dir)/mdet_top_chains.log 2>&1 || { cat $(scan_dir)/mdet_top_chains.log; exit 1; }
+	tail -1 $(scan_dir)/mdet_top_chains.log
+
+scan-tile scan-selftest: $(TILE_SCAN_DESCRIPTION)
+scan-top: $(TILE_SCAN_DESCRIPTION) $(TOP_SCAN_DESCRIPTION)
 
 # stand-alone constraints of each mode
 # They are written from the flow's in one session with all three corners, so that every port delay counts from one
@@ -145,10 +169,12 @@ handoff_session = DESIGN_NAME=mdet_$(1) HANDOFF_STEP=$(2) HANDOFF_CORNERS="$(3)"
 	-no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/scripts/handoff_sdc.tcl > $(6) 2>&1 \
 	|| { grep -h '^HANDOFF FAIL' $(6) || tail -5 $(6); exit 1; }
 
-# files of a level, its constraints and their timing, then the list of what was written
+# files of a level with the netlist check of its scan chains, its constraints and their timing, then the list of
+# what was written
 define collect_handoff
-rm -rf $(handoff_dir)/$(1) $(handoff_work)/$(1)
-mkdir -p $(handoff_dir)/$(1) $(handoff_work)/$(1)
+find $(handoff_dir)/$(1) -mindepth 1 -not -name mdet_$(1)_chains.txt -delete
+rm -rf $(handoff_work)/$(1)
+mkdir -p $(handoff_work)/$(1)
 @sources=($(call handoff_sources,$(1))); names=($(call handoff_names,$(1))); missing=0; \
 if [ $${#sources[@]} -ne $${#names[@]} ]; then echo "FAIL handoff $(1): $${#sources[@]} sources for $${#names[@]} files"; exit 1; fi; \
 for i in $${!names[@]}; do \
@@ -159,6 +185,9 @@ for i in $${!names[@]}; do \
 	fi; \
 done; \
 exit $$missing
+@written=$$(sed -n 's/^netlist mdet_$(1)\.v sha256 //p' $(handoff_dir)/$(1)/mdet_$(1)_chains.txt); \
+delivered=$$(sha256sum < $(handoff_dir)/$(1)/mdet_$(1).v | cut -d' ' -f1); \
+if [ "$$written" != "$$delivered" ]; then echo "FAIL handoff $(1): scan chains not written from the delivered netlist"; exit 1; fi
 @flow_SS='$(call flow_libs,$(1),SLOW)'; flow_TT='$(call flow_libs,$(1),TYPICAL)'; flow_FF='$(call flow_libs,$(1),FAST)'; \
 if [ -z "$$flow_SS" ] || [ -z "$$flow_TT" ] || [ -z "$$flow_FF" ]; then echo "FAIL handoff $(1): no libraries from the flow"; exit 1; fi; \
 for corner in SS TT FF; do \
@@ -176,7 +205,7 @@ for mode in $(handoff_modes); do \
 	done; \
 done
 @missing=0; \
-for name in $(call handoff_names,$(1)) $(foreach mode,$(handoff_modes),mdet_$(1)_$(mode).sdc); do \
+for name in $(call handoff_names,$(1)) $(foreach mode,$(handoff_modes),mdet_$(1)_$(mode).sdc) mdet_$(1)_chains.txt; do \
 	file=$(handoff_dir)/$(1)/$$name; \
 	if [ -s $$file ]; then printf '%12d  %s\n' $$(stat -c %s $$file) $$file; else echo "FAIL handoff $(1): no $$file" >&2; missing=1; fi; \
 done > $(handoff_work)/$(1)/files.txt; \

@@ -36,6 +36,8 @@ File             Content
 ``.spef``        parasitics of the final database
 ``_func.sdc``    stand-alone constraints of the mission mode
 ``_shift.sdc``   stand-alone constraints of the scan shift mode
+``_chains.txt``  scan chains in shift order, with the scan enable and shift clocks
+                 (see Scan)
 ===============  ===================================================================
 
 The top's folder is read with the tile's folder beside it. The top's netlist
@@ -459,17 +461,119 @@ Scan
 ----
 
 The shift mode holds ``scan_en`` at 1 and runs both clocks at 100 MHz with
-their rising edges aligned at the ports. The top has 33 chains. Chain k, for k
-from 0 to 31, shifts on ``clk_core`` through a segment of the top's
-flip-flops and then through chain ``k mod 2`` of tile ``k div 2``, and chain 32
-holds the 125 ``clk_cfg`` flip-flops. Each chain holds at most 3,000
-flip-flops, and the length and polarity of each are given in the document
-Verification, section Scan shift. The eight reset synchronizer flip-flops are
-on no chain.
+their rising edges aligned at the ports. Every scan flip-flop is an ``SDFH``,
+which captures on the rising edge and has only ``QN``, so each one inverts.
+The top has 33 chains and each tile 2. Chain k of the top, for k from 0 to 31,
+shifts on ``clk_core`` through a segment of the top's flip-flops and through
+chain ``k mod 2`` of tile ``k div 2``, and chain 32 holds the ``clk_cfg``
+flip-flops. Each chain holds at most 3,000 flip-flops. The eight reset
+synchronizer flip-flops are on no chain.
 
-Every scan port passes through an AND2 with ``scan_en`` beside the port, so
-``scan_in`` is not read and ``scan_out`` is 0 while ``scan_en`` is 0.
-``scan_en`` must be 0 whenever scan is not in use.
+Every top scan port passes through an AND2 with ``scan_en`` beside the port,
+so ``scan_in`` is not read and ``scan_out`` is 0 while ``scan_en`` is 0.
+``scan_en`` must be 0 whenever scan is not in use. The tile's scan ports have
+no such gates.
+
+Chains of route-14
+~~~~~~~~~~~~~~~~~~
+
+The figures below were read from the descriptions that ``make handoff``
+wrote from the routed netlists of route-14 (release 1.0). The order of the
+flip-flops, and with it the lengths of the top segments and the polarities,
+changes with every layout, so patterns must be generated from the description
+delivered with the netlist in use.
+
+=====  ==============================================  ===========  ===========  =============
+Level  Chains                                          Shift clock  Flip-flops   Polarity
+=====  ==============================================  ===========  ===========  =============
+tile   0, 1                                            clk_core     1,854        non-inverting
+top    2, 3, 6, 7, 9, 11, 15, 19, 21, 22, 27, 28       clk_core     2,168 (314   non-inverting
+                                                                    top, 1,854
+                                                                    tile)
+top    the other 20 of chains 0 to 31                  clk_core     2,167 (313   inverting
+                                                                    top, 1,854
+                                                                    tile)
+top    32                                              clk_cfg      125          inverting
+=====  ==============================================  ===========  ===========  =============
+
+Chain k runs from port ``scan_in[k]`` to port ``scan_out[k]`` at both levels.
+The tile has 3,708 scan flip-flops and the top 10,153 of its own, 69,481 with
+the tiles. The scan enable is ``scan_en``, active at 1, at both levels.
+
+Chain description
+~~~~~~~~~~~~~~~~~
+
+Each level's folder holds ``mdet_LEVEL_chains.txt``, which gives the chains in
+shift order. It is written by ``tests/scan/chains.py`` from the delivered
+netlist, and the scan check reads it back and compares it with the netlist's
+chains and their shift (document Verification, section Scan shift). The file
+is plain ASCII text with one record on each line and its fields separated by
+spaces. Instance names are those of the netlist, without the escape character,
+and contain no spaces. The first line is ``scan_chains 1``, the format and its
+version, and header lines follow:
+
+================================================  ==============================================
+Line                                              Content
+================================================  ==============================================
+``design NAME``                                   module of the netlist
+``netlist FILE sha256 HASH``                      netlist that the file was written from, with
+                                                  its SHA-256
+``scan_enable PORT VALUE``                        scan enable port and the value that selects
+                                                  the scan input of every flip-flop
+``shift_clock PORT``                              one line for each clock port that shifts a
+                                                  chain
+``chains N``                                      number of chains
+================================================  ==============================================
+
+Each chain then follows, in order from chain 0, as the line
+``chain K scan_in PORT scan_out PORT length L polarity P``, one row for each
+element from the scan input to the scan output, and the line ``end chain K``.
+The length is the number of flip-flops that the chain shifts through. The
+polarity is ``inverting`` when the bit shifted in leaves the chain
+complemented, which is the case when the chain holds an odd number of rows
+that invert. An element row has these fields:
+
+===========  ====================================================================
+Field        Content
+===========  ====================================================================
+position     1 for the row nearest the scan input, counting every row
+kind         ``flop``, ``tile``, ``gate`` (an AND, NAND, OR or NOR that
+             ``scan_en`` opens) or ``inverter``
+instance     instance name
+cell         cell, or ``mdet_tile`` for a tile
+clock pin    clock pin of the flip-flop or tile, ``-`` for a gate or inverter
+clock        port that the clock pin traces to through the clock tree and its
+             clock gates, ``-`` for a gate or inverter
+edge         ``rise`` or ``fall``, the active edge at that port
+inverts      ``yes`` when the element's output is the complement of its scan
+             input, otherwise ``no``
+===========  ====================================================================
+
+A tile row adds ``tile_chain J length L description FILE``: the tile's chain J
+of L flip-flops, which is described in the tile's own file, and its
+``inverts`` field gives that chain's polarity. Buffers on the chain are left
+out, because they neither store nor invert. A flip-flop captures the bit
+applied at the chain's scan input complemented once for each inverting row
+before it, and a tile chain's flip-flops count on from the tile's scan input in
+the same way. The lines below are taken from the top's file of route-14:
+
+.. code-block:: text
+
+   scan_chains 1
+   design mdet_top
+   netlist mdet_top.v sha256 f01ca5850c9028326955e27e7d75580aeee22df2b4da8e6c6586d3c5c7402564
+   scan_enable scan_en 1
+   shift_clock clk_cfg
+   shift_clock clk_core
+   chains 33
+
+   chain 0 scan_in scan_in[0] scan_out scan_out[0] length 2167 polarity inverting
+   1 gate scan_in_gate_0 AND2x2_ASAP7_75t_R - - - no
+   2 flop u_sym_buffer.pair_samples[182]$_DFFE_PP_ SDFHx1_ASAP7_75t_R CLK clk_core rise yes
+   ...
+   343 tile g_tile[0].u_tile mdet_tile clk_core clk_core rise no tile_chain 0 length 1854 description mdet_tile_chains.txt
+   344 gate scan_out_gate_0 AND2x2_ASAP7_75t_R - - - no
+   end chain 0
 
 Status at hand-off
 ------------------

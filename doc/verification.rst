@@ -4,11 +4,14 @@ Verification
 Scan shift
 ----------
 
-The scan check proves that every chain of a layout netlist shifts. It first
-traces each chain in the netlist to learn its length and polarity, and then
-simulates the netlist in the ``shift`` mode and pushes a pattern through all
-chains at once. Both levels are checked, the top with the tile netlist in each
-of its sixteen tile instances.
+The scan check proves that every chain of a layout netlist shifts as the
+hand-off describes it. It first traces each chain in the netlist, then
+compares the trace with the delivered chain description of the level, and
+then simulates the netlist in the ``shift`` mode and pushes a pattern through
+all chains at once, with the lengths and polarities of the description. Both
+levels are checked, the top with the tile netlist in each of its sixteen tile
+instances. The description and its format are given in the document
+Integration notes, section Scan.
 
 Trace
 ~~~~~
@@ -22,6 +25,12 @@ the tile netlist. The length is the number of flip-flops passed. The polarity
 counts the inversions, and every ASAP7 scan flip-flop inverts because
 ``SDFH`` has only ``QN``.
 
+Each flip-flop's clock pin is followed back through buffers, inverters and
+clock gates to its port, and its active edge is the edge of its cell model,
+turned over by each inverter in the tree. Its ``SE`` pin is followed back
+through buffers and inverters, and must reach ``scan_en``, which gives the
+scan enable's active value.
+
 The trace fails a chain that reaches any other cell or port, and it holds the
 chains to these rules:
 
@@ -34,12 +43,26 @@ Clock of every flip-flop     ``clk_core``     ``clk_core`` on chains 0 to 31, ``
 Tile chain passed            none             chain ``k mod 2`` of the tile whose
                                               ``tile_index`` ties give ``k div 2``, on
                                               chain k below 32
+``SE`` of every flip-flop    ``scan_en``      ``scan_en``, also inside the tiles
 Scan flip-flops on no chain  none             none
 ===========================  ===============  ==========================================
 
-A clock pin is followed back through buffers, inverters and clock gates to its
-port. Plain flip-flops are counted and listed, which at the top should give the
+Plain flip-flops are counted and listed, which at the top should give the
 eight synchronizer flip-flops alone.
+
+Description
+~~~~~~~~~~~
+
+The check reads the level's delivered description and writes the traced
+chains in the same form. It fails the level when the file is missing, when a
+line cannot be read, when a chain's length or polarity disagrees with its own
+element rows, and on any difference between the two: design, SHA-256 of the
+netlist, scan enable and its value, shift clocks, chain count, and for each
+chain its ports, length, polarity and every element row in order (instance,
+cell, clock pin, clock port, edge, inversion and, for a tile, its chain and
+length). Up to five differing rows are printed for each chain. The top also
+compares the tile's description with the tile netlist's trace, since its tile
+rows refer to it.
 
 Shift
 ~~~~~
@@ -52,14 +75,17 @@ gate to ``_SL`` where its enable misses setup), and the SRAMs take the
 project's behavioural models. A
 cell without a model stops the check.
 
-The testbench holds ``scan_en`` at 1 and every other input at 0, and runs
-``clk_core`` and ``clk_cfg`` together at 100 MHz. Each ``scan_in[k]`` receives
-its own pseudo-random sequence of ``P = L_max + 64`` bits, where ``L_max`` is
-the longest traced chain. The input changes at the falling edge and
-``scan_out`` is sampled 1 ns before the rising edge. Bit i of chain k must
-appear at ``scan_out[k]`` in cycle ``i + L_k``, inverted when the chain
-inverts. All P bits of every chain are compared, and a wrong bit or an
-unknown value fails the chain.
+The testbench holds the scan enable at the description's active value and
+every other input at 0, and runs the description's shift clocks together at
+100 MHz. Each ``scan_in[k]`` receives its own pseudo-random sequence of
+``P = L_max + 64`` bits, where ``L_max`` is the longest chain. The input
+changes at the falling edge and ``scan_out`` is sampled 1 ns before the rising
+edge. Bit i of chain k must appear at ``scan_out[k]`` in cycle ``i + L_k``,
+inverted when the chain inverts, where ``L_k`` and the polarity are those of
+the description. All P bits of every chain are compared, and a wrong bit or
+an unknown value fails the chain. Where the description cannot be read or
+holds another number of chains, the traced figures are shifted instead, and
+the level fails in any case.
 
 Running
 ~~~~~~~
@@ -67,61 +93,66 @@ Running
 ======================  ========================================================
 Target                  Result
 ======================  ========================================================
-``make scan-tile``      Trace and shift of ``TILE_SCAN_NETLIST``
-``make scan-top``       Trace and shift of ``TOP_SCAN_NETLIST`` with the tile
+``make scan-tile``      Trace, comparison and shift of ``TILE_SCAN_NETLIST``
+``make scan-top``       Trace, comparison and shift of ``TOP_SCAN_NETLIST``
+                        with the tile
 ``make scan``           Both levels
 ``make scan-selftest``  The cases of the self-test below
 ======================  ========================================================
 
 ``TILE_SCAN_NETLIST`` and ``TOP_SCAN_NETLIST`` default to netlists written from
-the placed databases (``3_place.odb``) into ``build/checks/scan``, and a routed
-netlist can be named in their place. Each level prints one line for each chain
-and ends with ``PASS scan LEVEL`` or ``FAIL scan LEVEL``, with the time of the
-trace and of the simulation. The trace and the testbench stay in
-``build/checks/scan/LEVEL``. A missing or unreadable netlist, a chain that
-cannot be traced, a failed simulation or a simulation that runs past
-``SCAN_TIMEOUT`` seconds (600) fails the level.
+the final routed databases (``6_final.odb``) into ``build/checks/scan``, which
+are the netlists that the hand-off delivers. ``TILE_SCAN_DESCRIPTION`` and
+``TOP_SCAN_DESCRIPTION`` default to the descriptions in ``build/handoff/tile``
+and ``build/handoff/top``, which make writes from those netlists whenever they
+are older, without the rest of the hand-off. A netlist named in place of the
+default needs its own description, or the comparison fails.
 
-The self-test runs the check on changed copies of the netlists and expects
-these outcomes:
+Each level prints one line for each chain and ends with ``PASS scan LEVEL`` or
+``FAIL scan LEVEL``, with the time of the trace and of the simulation. The
+trace and the testbench stay in ``build/checks/scan/LEVEL``. A missing or
+unreadable netlist or description, a chain that cannot be traced, a
+difference from the description, a failed simulation or a simulation that
+runs past ``SCAN_TIMEOUT`` seconds (600) fails the level. ``SCAN_THREADS``
+(4) sets the simulator's threads.
+
+The self-test runs the check on changed copies of the tile's netlist or
+description and expects these outcomes:
 
 =================================================  =================================================
 Copy                                               Expected outcome
 =================================================  =================================================
-AND2 with ``scan_en`` at every scan port, tile     pass, two gates on each chain
-Tile, ``SI`` of the middle flip-flop of chain 1    fails in the trace, one scan flip-flop on no
-moved to the shift input of the one before it      chain
-Tile, ``SE`` of the middle flip-flop of chain 1    fails in the simulation, wrong and unknown
-tied low                                           bits on chain 1 alone
+AND2 with ``scan_en`` at every scan port, with     pass, two gates on each chain
+the description written from that copy
+``SI`` of the middle flip-flop of chain 1 moved    fails in the trace, one scan flip-flop on no
+to the shift input of the one before it            chain
+``SE`` of the middle flip-flop of chain 1 tied     fails in the simulation, wrong bits on chain 1
+low                                                alone (the trace also reports the ``SE`` pin)
+Description with the middle flip-flop of chain 1   fails in the comparison, at the two rows
+and the next one swapped, netlist unchanged
+Description missing, netlist unchanged             fails in the comparison, no such file
 =================================================  =================================================
+
+``make handoff`` also fails when the SHA-256 in a level's description differs
+from that of the netlist that it delivers. This was seen once, on the tile's
+description with its hash changed by hand.
 
 Results
 ~~~~~~~
 
-On the routed netlists of route-14 every chain passes at both levels, through
-the copies of the clock gates, as it did on the earlier routes and on the
-placed netlists of the run ``top-mission-paths``. The tile has 3,708 scan
-flip-flops and the top 10,153. Each top chain passes the AND2 gates with
-``scan_en`` at its two ports.
-
-=====  ==============================================  ===========  =============
-Level  Chains                                          Flip-flops   Polarity
-=====  ==============================================  ===========  =============
-tile   0, 1                                            1,854        non-inverting
-top    2, 3, 6, 7, 9, 11, 15, 19, 21, 22, 27, 28       2,168 (314   non-inverting
-                                                       top, 1,854
-                                                       tile)
-top    the other 20 of chains 0 to 31                  2,167 (313   inverting
-                                                       top, 1,854
-                                                       tile)
-top    32                                              125          inverting
-=====  ==============================================  ===========  =============
+On the routed netlists of route-14 (release 1.0) every chain passes at both
+levels, through the copies of the clock gates, and both delivered descriptions
+agree with the trace. Each top chain passes the AND2 gates with ``scan_en`` at
+its two ports. The chains' lengths and polarities are given in the document
+Integration notes, section Scan.
 
 The top has eight plain flip-flops, those of ``u_core_reset_sync``,
-``u_west_reset_sync``, ``u_east_reset_sync`` and ``u_cfg_reset_sync``. The
-tile trace takes 2 s and its simulation 1 s. The top trace takes 5 s and its
-simulation 30 s, for 62,000 top cells and sixteen tiles of 22,700. Writing
-each netlist takes about 3 s and the self-test about 20 s.
+``u_west_reset_sync``, ``u_east_reset_sync`` and ``u_cfg_reset_sync``. With
+``SCAN_THREADS=2`` the tile trace and its simulation take 1 to 2 s each, and
+the top trace takes 6 s and its simulation 45 to 48 s, for 62,000 top cells
+and sixteen tiles of 22,700. Writing each netlist takes about 3 s, writing the two
+descriptions about 7 s and the self-test about 25 s. All five self-test cases
+gave their expected outcome.
 
 Not covered
 ~~~~~~~~~~~
@@ -131,8 +162,12 @@ simulated, and the mission function of the netlists is left to the testbench
 and the equivalence proofs. The netlist runs without delays, so the shift timing at 100 MHz,
 including hold through the clock trees, is left to the ``shift`` mode of
 sign-off. Both clocks run in phase, so a flip-flop on the wrong one of the two
-clocks would still shift here and is found by the trace alone. No fault
-coverage is measured, and one pattern is shifted with one seed.
+clocks would still shift here and is found by the trace and the comparison
+alone. The testbench shifts on rising edges only, so a falling edge in a
+description is found by the comparison alone. No fault coverage is measured,
+and one pattern is shifted with one seed. The self-test changes the tile
+only. The top's comparison was seen to fail once outside it, run by hand on a
+top description with two flip-flops of chain 5 swapped.
 
 Routed levels
 -------------

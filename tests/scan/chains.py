@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import re
 import sys
 from pathlib import Path
@@ -33,6 +34,12 @@ SCAN_GATES = {"AND": (1, False), "NAND": (1, True), "OR": (0, False), "NOR": (0,
 TILE = "mdet_tile"
 TILE_INDEX_BITS = 4
 
+# The kit's scan flops shift SI while SE is 1.
+SCAN_ENABLE_PIN = "SE"
+SCAN_ENABLE_PORT = "scan_en"
+EDGES = {"posedge": "rise", "negedge": "fall"}
+OTHER_EDGE = {"rise": "fall", "fall": "rise"}
+
 
 class TraceError(Exception):
     pass
@@ -54,6 +61,7 @@ class Module:
         self.widths = {}
         self.instances = []
         self.assigns = []
+        self.edges = {}
 
 
 class Instance:
@@ -186,6 +194,8 @@ class Reader:
                 return
             if value in DIRECTIONS:
                 self.read_declaration(module, value)
+            elif value in EDGES and self.peek()[0] == "word":
+                module.edges[self.peek()[1]] = EDGES[value]
 
     def read_expression(self, module):
         kind, value, _ = self.take()
@@ -323,35 +333,62 @@ class Design:
             return inverted
         return None
 
-    # clock port behind a clock pin, through the tree and its clock gates
+    # clock port behind a clock pin, through the tree and its clock gates, and whether the tree inverts
     def clock_port(self, net):
         path = []
+        inverted = False
         while net not in self.clocks:
-            path.append(net)
+            path.append((net, inverted))
             instance, pin = self.driver(net)
             if instance == "port":
-                self.clocks[net] = pin
+                self.clocks[net] = (pin, False)
             elif instance == "assign":
                 net = pin
             elif BUFFERS.match(instance.cell) or INVERTERS.match(instance.cell):
+                inverted ^= bool(INVERTERS.match(instance.cell))
                 net = self.pin_net(instance, "A")
             elif CLOCK_GATES.match(instance.cell):
                 net = self.pin_net(instance, "CLK")
             else:
-                self.clocks[net] = f"no port ({instance.cell} {instance.name})"
-        for step in path:
-            self.clocks[step] = self.clocks[net]
-        return self.clocks[net]
+                self.clocks[net] = (f"no port ({instance.cell} {instance.name})", False)
+        port, rest = self.clocks[net]
+        for step, before in path:
+            self.clocks[step] = (port, rest ^ inverted ^ before)
+        return self.clocks[path[0][0]] if path else self.clocks[net]
+
+
+# one element of a chain: a flop, a tile chain, or a scan gate or inverter between them
+class Element:
+    def __init__(self, kind, instance, cell, inverts, source=None, tile_chain=None):
+        self.kind = kind
+        self.source = source
+        self.instance = instance
+        self.cell = cell
+        self.inverts = inverts
+        self.clock_pin = "-"
+        self.clock = "-"
+        self.edge = "-"
+        self.tile_chain = tile_chain
+
+    def row(self, position, tile_file):
+        fields = [str(position), self.kind, self.instance, self.cell, self.clock_pin, self.clock, self.edge,
+                  "yes" if self.inverts else "no"]
+        if self.tile_chain is not None:
+            fields += ["tile_chain", str(self.tile_chain.index), "length", str(len(self.tile_chain.flops)),
+                       "description", tile_file]
+        return fields
 
 
 class Chain:
     def __init__(self, index):
         self.index = index
         self.flops = []
+        self.elements = []
         self.own = 0
         self.inverted = False
         self.gates = 0
         self.clocks = set()
+        self.enables = set()
         self.tile = None
         self.tile_chain = None
         self.error = None
@@ -368,6 +405,15 @@ class Chain:
         clock = ", ".join(sorted(self.clocks)) or "no clock"
         gates = f", {self.gates} scan gates" if self.gates else ""
         return f"{size}{gates}, {clock}, {'inverting' if self.inverted else 'non-inverting'}"
+
+
+def flop_clock(design, instance):
+    model = design.cells[instance.cell]
+    if len(model.edges) != 1:
+        raise TraceError(f"model of {instance.cell} has {len(model.edges)} clock edges")
+    pin, edge = next(iter(model.edges.items()))
+    clock, inverted = design.clock_port(design.pin_net(instance, pin))
+    return pin, clock, OTHER_EDGE[edge] if inverted else edge
 
 
 # walks back from scan_out[index] to scan_in[index] through flops, scan gates and tile chains
@@ -393,10 +439,13 @@ def trace_chain(design, index, tiles):
         cell = instance.cell
         if SCAN_FLOPS.match(cell) and pin in ("Q", "QN"):
             chain.inverted ^= pin == "QN"
-            steps.append(instance)
+            steps.append(Element("flop", instance.name, cell, pin == "QN", source=instance))
             net = design.pin_net(instance, "SI")
-        elif BUFFERS.match(cell) or INVERTERS.match(cell):
-            chain.inverted ^= bool(INVERTERS.match(cell))
+        elif INVERTERS.match(cell):
+            chain.inverted = not chain.inverted
+            steps.append(Element("inverter", instance.name, cell, True))
+            net = design.pin_net(instance, "A")
+        elif BUFFERS.match(cell):
             net = design.pin_net(instance, "A")
         elif SCAN_GATE.match(cell):
             side_value, inverting = SCAN_GATES[SCAN_GATE.match(cell).group(1)]
@@ -407,6 +456,7 @@ def trace_chain(design, index, tiles):
                 raise TraceError(f"{cell} {instance.name} is not opened by scan_en")
             chain.inverted ^= inverting
             chain.gates += 1
+            steps.append(Element("gate", instance.name, cell, inverting))
             net = design.pin_net(instance, passing[0])
         elif cell == TILE and tiles and re.match(r"scan_out\[\d+\]$", pin):
             tile_chain = tiles[int(pin[9:-1])]
@@ -416,20 +466,47 @@ def trace_chain(design, index, tiles):
             chain.tile_chain = tile_chain
             chain.inverted ^= tile_chain.inverted
             chain.gates += tile_chain.gates
-            steps.append(instance)
+            steps.append(Element("tile", instance.name, cell, tile_chain.inverted, source=instance, tile_chain=tile_chain))
             net = design.pin_net(instance, f"scan_in[{tile_chain.index}]")
         else:
             raise TraceError(f"net {net} is driven by {cell} {instance.name}.{pin}")
 
-    for instance in reversed(steps):
-        if instance is chain.tile:
-            clock = design.clock_port(design.pin_net(instance, "clk_core"))
-            chain.clocks.update(clock if inner == "clk_core" else f"{instance.name} {inner}"
-                                for inner in chain.tile_chain.clocks)
-            chain.flops.extend(f"{instance.name}/{flop}" for flop in chain.tile_chain.flops)
-        else:
-            chain.clocks.add(design.clock_port(design.pin_net(instance, "CLK")))
-            chain.flops.append(instance.name)
+    for element in reversed(steps):
+        chain.elements.append(element)
+        if element.kind == "tile":
+            tile_chain = element.tile_chain
+            pins, clocks, edges = set(), set(), set()
+            for inner in tile_chain.elements:
+                if inner.kind not in ("flop", "tile"):
+                    continue
+                pins.add(inner.clock)
+                if inner.clock in design.cells[TILE].ports:
+                    clock, inverted = design.clock_port(design.pin_net(chain.tile, inner.clock))
+                    clocks.add(clock)
+                    edges.add(OTHER_EDGE[inner.edge] if inverted else inner.edge)
+                else:
+                    clocks.add(f"{chain.tile.name} {inner.clock}")
+            element.clock_pin = "+".join(sorted(pins))
+            element.clock = "+".join(sorted(clocks))
+            element.edge = "+".join(sorted(edges)) or "-"
+            chain.clocks.update(clocks)
+            for source, value in tile_chain.enables:
+                if source in design.cells[TILE].ports and value is not None:
+                    source, inverted = design.behind_buffers(design.pin_net(chain.tile, source))
+                    value ^= inverted
+                if source != SCAN_ENABLE_PORT:
+                    chain.issues.append(f"{SCAN_ENABLE_PIN} in {chain.tile.name} follows {source}, "
+                                        f"not {SCAN_ENABLE_PORT}")
+                chain.enables.add((source, value if source == SCAN_ENABLE_PORT else None))
+            chain.flops.extend(f"{chain.tile.name}/{flop}" for flop in tile_chain.flops)
+        elif element.kind == "flop":
+            element.clock_pin, element.clock, element.edge = flop_clock(design, element.source)
+            chain.clocks.add(element.clock)
+            source, inverted = design.behind_buffers(design.pin_net(element.source, SCAN_ENABLE_PIN))
+            chain.enables.add((source, int(not inverted)) if source == SCAN_ENABLE_PORT else (source, None))
+            if source != SCAN_ENABLE_PORT:
+                chain.issues.append(f"{SCAN_ENABLE_PIN} of {element.instance} follows {source}, not {SCAN_ENABLE_PORT}")
+            chain.flops.append(element.instance)
             chain.own += 1
     return chain
 
@@ -489,6 +566,189 @@ def trace_level(design, tiles=None):
     return chains
 
 
+# chain description: a header of key and value lines, then per chain a header line, one row per element
+# and an end line, in whitespace-separated fields
+FORMAT = ("scan_chains", "1")
+ROW_FIELDS = 8
+TILE_FIELDS = ("tile_chain", "length", "description")
+
+
+class DescriptionError(Exception):
+    pass
+
+
+def polarity(inverted):
+    return "inverting" if inverted else "non-inverting"
+
+
+def netlist_hash(path):
+    return hashlib.sha256(Path(path).read_bytes()).hexdigest()
+
+
+def description_of(design, chains, netlist, tile_file=None):
+    enables = set().union(*(chain.enables for chain in chains if not chain.error))
+    if len(enables) == 1 and None not in next(iter(enables)):
+        port, value = next(iter(enables))
+        enable = (port, str(value))
+    else:
+        enable = ("mixed", "-")
+    described = {
+        "format": FORMAT,
+        "design": design.module.name,
+        "netlist": (Path(netlist).name, netlist_hash(netlist)),
+        "scan_enable": enable,
+        "shift_clocks": sorted(set().union(*(chain.clocks for chain in chains if not chain.error))),
+        "chains": [],
+    }
+    for chain in chains:
+        entry = {"index": chain.index, "scan_in": f"scan_in[{chain.index}]", "scan_out": f"scan_out[{chain.index}]",
+                 "length": len(chain.flops), "polarity": polarity(chain.inverted), "rows": None, "line": None}
+        if not chain.error:
+            entry["rows"] = [element.row(position, tile_file)
+                             for position, element in enumerate(chain.elements, start=1)]
+        described["chains"].append(entry)
+    return described
+
+
+def render(described):
+    lines = [" ".join(described["format"]),
+             f"design {described['design']}",
+             f"netlist {described['netlist'][0]} sha256 {described['netlist'][1]}",
+             f"scan_enable {' '.join(described['scan_enable'])}"]
+    lines += [f"shift_clock {clock}" for clock in described["shift_clocks"]]
+    lines.append(f"chains {len(described['chains'])}")
+    for chain in described["chains"]:
+        lines += ["", f"chain {chain['index']} scan_in {chain['scan_in']} scan_out {chain['scan_out']} "
+                      f"length {chain['length']} polarity {chain['polarity']}"]
+        lines += [" ".join(row) for row in chain["rows"]]
+        lines.append(f"end chain {chain['index']}")
+    return "\n".join(lines) + "\n"
+
+
+def parse_description(path):
+    if not Path(path).is_file():
+        raise DescriptionError(f"{path}: no such file")
+    described = {"shift_clocks": [], "chains": []}
+    chain = None
+    count = None
+
+    def fail(number, message):
+        raise DescriptionError(f"{path}:{number}: {message}")
+
+    for number, text in enumerate(Path(path).read_text().split("\n"), start=1):
+        fields = text.split()
+        if not fields:
+            continue
+        if number == 1:
+            if tuple(fields) != FORMAT:
+                fail(number, f"first line is not '{' '.join(FORMAT)}'")
+            described["format"] = FORMAT
+            continue
+        if chain is not None:
+            if fields[0] == "end":
+                if fields != ["end", "chain", str(chain["index"])]:
+                    fail(number, f"'end chain {chain['index']}' expected")
+                check_chain(chain, fail)
+                described["chains"].append(chain)
+                chain = None
+                continue
+            if len(fields) not in (ROW_FIELDS, ROW_FIELDS + 2 * len(TILE_FIELDS)):
+                fail(number, f"element row of {len(fields)} fields")
+            if fields[0] != str(len(chain["rows"]) + 1):
+                fail(number, f"element {len(chain['rows']) + 1} expected, found '{fields[0]}'")
+            if fields[1] not in ("flop", "tile", "gate", "inverter") or fields[7] not in ("yes", "no"):
+                fail(number, "element kind or inversion not understood")
+            if (fields[1] == "tile") != (len(fields) > ROW_FIELDS):
+                fail(number, "only a tile element refers to a tile chain")
+            if fields[1] == "tile" and (tuple(fields[ROW_FIELDS::2]) != TILE_FIELDS
+                                        or not fields[ROW_FIELDS + 1].isdigit()
+                                        or not fields[ROW_FIELDS + 3].isdigit()):
+                fail(number, f"tile element must end in {' N '.join(TILE_FIELDS)} FILE")
+            chain["rows"].append(fields)
+            continue
+        key = fields[0]
+        if key == "design" and len(fields) == 2 and "design" not in described:
+            described["design"] = fields[1]
+        elif key == "netlist" and len(fields) == 4 and fields[2] == "sha256" and "netlist" not in described:
+            described["netlist"] = (fields[1], fields[3])
+        elif key == "scan_enable" and len(fields) == 3 and "scan_enable" not in described:
+            described["scan_enable"] = (fields[1], fields[2])
+        elif key == "shift_clock" and len(fields) == 2:
+            described["shift_clocks"].append(fields[1])
+        elif key == "chains" and len(fields) == 2 and fields[1].isdigit() and count is None:
+            count = int(fields[1])
+        elif (key == "chain" and len(fields) == 10 and fields[2::2] == ["scan_in", "scan_out", "length", "polarity"]
+              and fields[1].isdigit() and fields[7].isdigit() and fields[9] in ("inverting", "non-inverting")):
+            if count is None or int(fields[1]) != len(described["chains"]):
+                fail(number, f"chain {len(described['chains'])} expected after the chain count")
+            chain = {"index": int(fields[1]), "scan_in": fields[3], "scan_out": fields[5], "length": int(fields[7]),
+                     "polarity": fields[9], "rows": [], "line": number}
+        else:
+            fail(number, f"line not understood: {text.strip()[:80]}")
+    if chain is not None:
+        raise DescriptionError(f"{path}: chain {chain['index']} has no end line")
+    for key in ("format", "design", "netlist", "scan_enable"):
+        if key not in described:
+            raise DescriptionError(f"{path}: no {key} line")
+    if count is None or count != len(described["chains"]):
+        raise DescriptionError(f"{path}: chain count {count}, {len(described['chains'])} chains described")
+    described["shift_clocks"].sort()
+    return described
+
+
+# the header of a chain must agree with its rows
+def check_chain(chain, fail):
+    length = 0
+    inverted = False
+    for row in chain["rows"]:
+        if row[1] == "flop":
+            length += 1
+        elif row[1] == "tile":
+            length += int(row[ROW_FIELDS + 3])
+        inverted ^= row[7] == "yes"
+    if length != chain["length"]:
+        fail(chain["line"], f"chain {chain['index']}: length {chain['length']}, its elements hold {length} flops")
+    if polarity(inverted) != chain["polarity"]:
+        fail(chain["line"], f"chain {chain['index']}: {chain['polarity']}, its elements make it {polarity(inverted)}")
+
+
+def element_text(row):
+    return f"{row[2]} ({' '.join(row[1:2] + row[3:])})"
+
+
+# differences between the delivered description and the traced chains
+def compare(delivered, traced, limit=5):
+    differences = []
+    for key, label in (("design", "design"), ("scan_enable", "scan enable"), ("shift_clocks", "shift clocks")):
+        if delivered[key] != traced[key]:
+            ours, theirs = (value if isinstance(value, str) else " ".join(value) for value in (delivered[key], traced[key]))
+            differences.append(f"description: {label} {ours or 'none'}, netlist {theirs or 'none'}")
+    if delivered["netlist"][1] != traced["netlist"][1]:
+        differences.append(f"description: written from a netlist of sha256 {delivered['netlist'][1]}, "
+                           f"{traced['netlist'][0]} has {traced['netlist'][1]}")
+    if len(delivered["chains"]) != len(traced["chains"]):
+        differences.append(f"description: {len(delivered['chains'])} chains, netlist {len(traced['chains'])}")
+    for ours, theirs in zip(delivered["chains"], traced["chains"]):
+        index = theirs["index"]
+        if theirs["rows"] is None:
+            differences.append(f"chain {index}: not traced, so not compared")
+            continue
+        for key in ("scan_in", "scan_out", "length", "polarity"):
+            if ours[key] != theirs[key]:
+                differences.append(f"chain {index}: {key} {ours[key]} in the description, {theirs[key]} in the netlist")
+        wrong = [(position, mine, found) for position, (mine, found) in enumerate(zip(ours["rows"], theirs["rows"]),
+                                                                                  start=1) if mine != found]
+        for position, mine, found in wrong[:limit]:
+            differences.append(f"chain {index}: element {position} is {element_text(mine)} in the description, "
+                               f"{element_text(found)} in the netlist")
+        if len(wrong) > limit:
+            differences.append(f"chain {index}: {len(wrong)} elements differ")
+        if len(ours["rows"]) != len(theirs["rows"]):
+            differences.append(f"chain {index}: {len(ours['rows'])} elements in the description, "
+                               f"{len(theirs['rows'])} in the netlist")
+    return differences
+
+
 def coverage(design, chains):
     on_chain = {}
     issues = []
@@ -528,13 +788,18 @@ def sv_string(text):
     return '"' + text.replace("\\", "\\\\").replace('"', '\\"') + '"'
 
 
-def write_testbench(path, module, chains, pattern, seed):
-    checked = [chain for chain in chains if not chain.error]
-    longest = max(len(chain.flops) for chain in checked)
+# lengths and polarities come from the description, the shift clocks and scan enable too
+def write_testbench(path, module, chains, expected, pattern, seed):
+    longest = max(length for chain, (length, _) in zip(chains, expected) if not chain.error)
     count = len(chains)
     ports = list(module.ports.items())
-    held = [name for name, direction in ports if direction == "input" and name not in ("scan_en", "scan_in")]
-    clocks = [name for name in held if name.startswith("clk_")]
+    enable_port, enable_value = expected.enable
+    held = [name for name, direction in ports if direction == "input" and name not in (enable_port, "scan_in")]
+    clocks = [name for name in held if name in expected.clocks]
+    if enable_port not in module.ports or enable_value not in ("0", "1"):
+        raise TraceError(f"scan enable {enable_port} {enable_value} is no input of {module.name}")
+    if len(clocks) != len(expected.clocks):
+        raise TraceError(f"shift clocks {', '.join(expected.clocks)} are not all inputs of {module.name}")
 
     def mask(flags):
         return f"{count}'b" + "".join("1" if flag else "0" for flag in reversed(flags))
@@ -546,8 +811,8 @@ def write_testbench(path, module, chains, pattern, seed):
         f"  localparam int CYCLES = {pattern + longest};",
         "  localparam int REPORT_LIMIT = 5;",
         f"  localparam logic [CHAINS-1:0] TRACED = {mask([not chain.error for chain in chains])};",
-        f"  localparam logic [CHAINS-1:0] INVERTED = {mask([chain.inverted for chain in chains])};",
-        "  localparam int LENGTH [CHAINS] = '{" + ", ".join(str(len(chain.flops)) for chain in chains) + "};",
+        f"  localparam logic [CHAINS-1:0] INVERTED = {mask([inverted for _, inverted in expected])};",
+        "  localparam int LENGTH [CHAINS] = '{" + ", ".join(str(length) for length, _ in expected) + "};",
         "  localparam string TRACE [CHAINS] = '{",
         ",\n".join(f"    {sv_string(chain.describe())}" for chain in chains),
         "  };",
@@ -583,7 +848,7 @@ def write_testbench(path, module, chains, pattern, seed):
   // and scan_out is sampled 1 ns before the next rising edge.
   initial begin
 {chr(10).join(f"    {name} = '0;" for name in held)}
-    scan_en = 1'b1;
+    {enable_port} = 1'b{enable_value};
     scan_in = '0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       wrong[chain] = 0;
@@ -643,14 +908,17 @@ endmodule""")
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def trace(arguments):
-    for stale in (arguments.testbench, arguments.files):
-        Path(stale).unlink(missing_ok=True)
-    cells = load_cells(arguments.model)
-    tiles = None
-    netlists = [arguments.netlist]
-    failed = False
+class Expected(list):
+    def __init__(self, pairs, enable, clocks):
+        super().__init__(pairs)
+        self.enable = enable
+        self.clocks = clocks
 
+
+# both levels traced: the tile's chains first when the top is traced, then the level's own
+def trace_levels(arguments):
+    cells = load_cells(arguments.model)
+    levels = {}
     if arguments.top != TILE:
         if not arguments.tile_netlist:
             raise TraceError(f"{arguments.top} needs the tile netlist")
@@ -661,10 +929,13 @@ def trace(arguments):
             if chain.error or chain.issues:
                 raise TraceError(f"tile chain {chain.index} is broken")
         cells[TILE] = tile_design.module
-        netlists.insert(0, arguments.tile_netlist)
-
+        levels["tile"] = (tile_design, tiles, arguments.tile_netlist)
+    tiles = levels["tile"][1] if levels else None
     design = load_design(arguments.netlist, arguments.top, cells)
     chains = trace_level(design, tiles)
+    levels["level"] = (design, chains, arguments.netlist)
+
+    failed = False
     for chain in chains:
         print(f"{'FAIL ' if chain.error else ''}chain {chain.index}: {chain.describe()}")
         for issue in chain.issues:
@@ -678,14 +949,96 @@ def trace(arguments):
             print(f"FAIL {issue}")
         failed |= bool(issues)
     print(f"plain flops, not scanned: {len(plain)}" + (f" ({', '.join(plain)})" if 0 < len(plain) <= 8 else ""))
+    return levels, failed
 
+
+# reads a description and prints its differences from the traced chains
+def check_description(path, design, chains, netlist, tile_file, label):
+    try:
+        delivered = parse_description(path)
+    except DescriptionError as error:
+        print(f"FAIL {label}: {error}")
+        return None, True
+    differences = compare(delivered, description_of(design, chains, netlist, tile_file))
+    for difference in differences:
+        print(f"FAIL {difference}" if label == "description" else f"FAIL {label}, {difference}")
+    print(f"{label} {path}: {'differs' if differences else 'agrees'}, {len(delivered['chains'])} chains")
+    return delivered, bool(differences)
+
+
+def trace(arguments):
+    for stale in (arguments.testbench, arguments.files):
+        Path(stale).unlink(missing_ok=True)
+    levels, failed = trace_levels(arguments)
+    design, chains, netlist = levels["level"]
+    netlists = [netlist]
+    tile_file = None
+
+    if "tile" in levels:
+        if not arguments.tile_description:
+            raise TraceError(f"{arguments.top} needs the tile's description")
+        tile_design, tiles, tile_netlist = levels["tile"]
+        netlists.insert(0, tile_netlist)
+        tile_file = Path(arguments.tile_description).name
+        failed |= check_description(arguments.tile_description, tile_design, tiles, tile_netlist, None,
+                                    "tile description")[1]
+
+    delivered, differs = check_description(arguments.description, design, chains, netlist, tile_file, "description")
+    failed |= differs
+
+    # The shift takes lengths, polarities, scan enable and clocks from the description, so that it tests the
+    # delivered figures, and from the trace only where the description cannot be read or misses chains.
+    source = delivered
+    if delivered is None or len(delivered["chains"]) != len(chains):
+        source = description_of(design, chains, netlist, tile_file)
+    expected = Expected([(entry["length"], entry["polarity"] == "inverting") for entry in source["chains"]],
+                        source["scan_enable"], source["shift_clocks"])
     if any(not chain.error for chain in chains):
-        pattern = max(len(chain.flops) for chain in chains) + arguments.margin
-        write_testbench(arguments.testbench, design.module, chains, pattern, arguments.seed)
+        pattern = max(length for length, _ in expected) + arguments.margin
+        write_testbench(arguments.testbench, design.module, chains, expected, pattern, arguments.seed)
         models = [path for path in arguments.model if path not in netlists]
         Path(arguments.files).write_text("\n".join(models + netlists + [arguments.testbench]) + "\n")
     print("TRACE FAIL" if failed else "TRACE PASS")
     return int(failed)
+
+
+def describe(arguments):
+    levels, failed = trace_levels(arguments)
+    if failed:
+        raise TraceError("chains are broken, no description written")
+    design, chains, netlist = levels["level"]
+    tile_file = None
+    if "tile" in levels:
+        if not arguments.tile_description:
+            raise TraceError(f"{arguments.top} needs the name of the tile's description")
+        tile_file = Path(arguments.tile_description).name
+    described = description_of(design, chains, netlist, tile_file)
+    if described["scan_enable"][0] != SCAN_ENABLE_PORT:
+        raise TraceError("the scan flops do not share one scan enable")
+    partial = Path(f"{arguments.out}.partial")
+    partial.write_text(render(described))
+    partial.replace(arguments.out)
+    print(f"{arguments.out}: {len(chains)} chains of {design.module.name}, "
+          f"{sum(len(chain.flops) for chain in chains)} flops")
+    return 0
+
+
+# a description with two neighbouring flops of one chain swapped
+def swap_elements(arguments):
+    lines = Path(arguments.description).read_text().split("\n")
+    start = lines.index(next(line for line in lines if line.startswith(f"chain {arguments.chain} ")))
+    end = lines.index(f"end chain {arguments.chain}", start)
+    flops = [number for number in range(start + 1, end) if lines[number].split()[1] == "flop"]
+    if len(flops) < 4:
+        raise TraceError(f"chain {arguments.chain} holds too few flops to swap")
+    first = flops[len(flops) // 2]
+    second = next(number for number in flops if number > first)
+    rows = [lines[first].split(), lines[second].split()]
+    lines[first] = " ".join(rows[0][:1] + rows[1][1:])
+    lines[second] = " ".join(rows[1][:1] + rows[0][1:])
+    Path(arguments.out).write_text("\n".join(lines))
+    print(f"chain {arguments.chain}: elements {rows[0][0]} and {rows[1][0]} swapped ({rows[0][2]}, {rows[1][2]})")
+    return 0
 
 
 def copy_with_change(arguments):
@@ -754,22 +1107,28 @@ def main():
     parser = argparse.ArgumentParser(description="scan chains of a layout netlist")
     commands = parser.add_subparsers(dest="command", required=True)
 
-    check = commands.add_parser("trace", help="trace every chain and write the shift testbench")
-    check.add_argument("--netlist", required=True)
-    check.add_argument("--top", required=True)
-    check.add_argument("--tile-netlist", help=f"netlist of {TILE}, which the top instantiates")
-    check.add_argument("--model", action="append", default=[], help="cell or macro model, simulated too")
+    check = commands.add_parser("trace", help="trace every chain, compare the description and write the shift testbench")
+    describe_command = commands.add_parser("describe", help="write the chain description of a netlist")
+    for command in (check, describe_command):
+        command.add_argument("--netlist", required=True)
+        command.add_argument("--top", required=True)
+        command.add_argument("--tile-netlist", help=f"netlist of {TILE}, which the top instantiates")
+        command.add_argument("--model", action="append", default=[], help="cell or macro model, simulated too")
+        command.add_argument("--tile-description", help=f"description of {TILE}, which the top's refers to")
+    check.add_argument("--description", required=True, help="delivered description of the chains")
     check.add_argument("--testbench", required=True)
     check.add_argument("--files", required=True, help="file list of the simulation")
     check.add_argument("--margin", type=int, default=64, help="pattern bits beyond the longest chain")
     check.add_argument("--seed", type=int, default=1)
+    describe_command.add_argument("--out", required=True)
 
-    copy = commands.add_parser("copy", help="copy a netlist with one change, for the self-test")
-    copy.add_argument("--netlist", required=True)
+    copy = commands.add_parser("copy", help="copy a netlist or description with one change, for the self-test")
+    copy.add_argument("--netlist")
+    copy.add_argument("--description")
     copy.add_argument("--top", default=TILE)
     copy.add_argument("--tile-netlist")
     copy.add_argument("--model", action="append", default=[])
-    copy.add_argument("--change", choices=("si", "se", "gate"), required=True)
+    copy.add_argument("--change", choices=("si", "se", "gate", "swap"), required=True)
     copy.add_argument("--chain", type=int, default=1)
     copy.add_argument("--gate", default="AND2x2_ASAP7_75t_R")
     copy.add_argument("--out", required=True)
@@ -778,6 +1137,14 @@ def main():
     try:
         if arguments.command == "trace":
             return trace(arguments)
+        if arguments.command == "describe":
+            return describe(arguments)
+        if arguments.change == "swap":
+            if not arguments.description:
+                raise TraceError("a swap needs --description")
+            return swap_elements(arguments)
+        if not arguments.netlist:
+            raise TraceError(f"a change {arguments.change} needs --netlist")
         return copy_with_change(arguments)
     except (TraceError, OSError) as error:
         print(f"FAIL {error}")
