@@ -38,6 +38,7 @@ scan_tile_models := $(scan_dir)/cells.v tb/models/icg_cell.sv
 scan_top_models := $(scan_tile_models) $(addprefix tb/models/,fakeram_256x64.sv fakeram_256x128.sv fakeram7_64x256.sv)
 scan_script := tests/scan/chains.py
 SCAN_TIMEOUT ?= 600
+SCAN_THREADS ?= 4
 
 # gatesyn writes no model for a clock gate, so the ICG model comes from tb/models
 $(scan_dir)/cells.v: tools/checks.mk
@@ -63,11 +64,11 @@ scan_check = \
 	python3 $(scan_script) trace --top $(2) --netlist $(3) $(addprefix --model ,$(4)) $(5) \
 		--testbench $$work/scan_shift_tb.sv --files $$work/files.f > $$work/trace.log 2>&1; \
 	traced=$$?; \
-	grep -E '^(FAIL|TRACE|plain|tile chain)' $$work/trace.log; \
+	grep -E '^(FAIL|TRACE|plain|tile chain|description|tile description)' $$work/trace.log; \
 	middle=$$(date +%s); shifted=1; \
 	if [ -s $$work/files.f ]; then \
 		timeout $(SCAN_TIMEOUT) poppy sim -f $$work/files.f --top scan_shift_tb --seed $(CHECKS_SEED) --timescale 1ns/1ps \
-			--threads 4 --build-threads 4 > $$work/sim.log 2>&1; \
+			--threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) > $$work/sim.log 2>&1; \
 		shifted=$$?; \
 		grep -E '^(PASS|FAIL|SHIFT|chain [0-9]+: cycle)' $$work/sim.log || tail -20 $$work/sim.log; \
 		grep -q '^SHIFT PASS' $$work/sim.log || shifted=1; \
@@ -81,14 +82,17 @@ scan_check = \
 .PHONY: scan scan-tile scan-top scan-selftest
 scan: scan-tile scan-top
 
+# The chain descriptions are the hand-off's, and the Makefile adds them to the prerequisites.
 scan-tile: $(scan_dir)/cells.v $(TILE_SCAN_NETLIST)
-	@$(call scan_check,tile,mdet_tile,$(TILE_SCAN_NETLIST),$(scan_tile_models))
+	@$(call scan_check,tile,mdet_tile,$(TILE_SCAN_NETLIST),$(scan_tile_models),--description $(TILE_SCAN_DESCRIPTION))
 
 scan-top: $(scan_dir)/cells.v $(TILE_SCAN_NETLIST) $(TOP_SCAN_NETLIST)
-	@$(call scan_check,top,mdet_top,$(TOP_SCAN_NETLIST),$(scan_top_models),--tile-netlist $(TILE_SCAN_NETLIST))
+	@$(call scan_check,top,mdet_top,$(TOP_SCAN_NETLIST),$(scan_top_models),--tile-netlist $(TILE_SCAN_NETLIST) \
+		--description $(TOP_SCAN_DESCRIPTION) --tile-description $(TILE_SCAN_DESCRIPTION))
 
 # The check must pass a tile copy whose scan ports are gated by scan_en, as the top's are, and fail a tile copy in which
-# one shift input skips a flop (found by the trace) or one scan enable is tied low (found by the shift).
+# one shift input skips a flop (found by the trace) or one scan enable is tied low (found by the shift). With the
+# tile's own netlist it must fail a description in which two flops trade places, and a description that is missing.
 selftest_dir := $(scan_dir)/selftest
 
 # one case: $(call scan_case,NAME,TOP,NETLIST,MODELS,OPTIONS,FAILURE), where an empty FAILURE expects a pass
@@ -109,9 +113,15 @@ scan-selftest: $(scan_dir)/cells.v $(TILE_SCAN_NETLIST)
 		python3 $(scan_script) copy --change $$change --netlist $(TILE_SCAN_NETLIST) \
 			$(addprefix --model ,$(scan_tile_models)) --out $(selftest_dir)/tile_$$change.v || exit 1; \
 	done
-	@$(call scan_case,tile_gate,mdet_tile,$(selftest_dir)/tile_gate.v,$(scan_tile_models))
-	@$(call scan_case,tile_si,mdet_tile,$(selftest_dir)/tile_si.v,$(scan_tile_models),,^FAIL 1 scan flops on no chain)
-	@$(call scan_case,tile_se,mdet_tile,$(selftest_dir)/tile_se.v,$(scan_tile_models),,^FAIL chain 1:)
+	@python3 $(scan_script) describe --top mdet_tile --netlist $(selftest_dir)/tile_gate.v $(addprefix --model ,$(scan_tile_models)) \
+		--out $(selftest_dir)/tile_gate_chains.txt > $(selftest_dir)/tile_gate_chains.log 2>&1 \
+		|| { cat $(selftest_dir)/tile_gate_chains.log; exit 1; }
+	@python3 $(scan_script) copy --change swap --description $(TILE_SCAN_DESCRIPTION) --out $(selftest_dir)/tile_swap_chains.txt
+	@$(call scan_case,tile_gate,mdet_tile,$(selftest_dir)/tile_gate.v,$(scan_tile_models),--description $(selftest_dir)/tile_gate_chains.txt)
+	@$(call scan_case,tile_si,mdet_tile,$(selftest_dir)/tile_si.v,$(scan_tile_models),--description $(TILE_SCAN_DESCRIPTION),^FAIL 1 scan flops on no chain)
+	@$(call scan_case,tile_se,mdet_tile,$(selftest_dir)/tile_se.v,$(scan_tile_models),--description $(TILE_SCAN_DESCRIPTION),^FAIL chain 1: .* bits wrong)
+	@$(call scan_case,tile_swap,mdet_tile,$(TILE_SCAN_NETLIST),$(scan_tile_models),--description $(selftest_dir)/tile_swap_chains.txt,^FAIL chain 1: element)
+	@$(call scan_case,tile_missing,mdet_tile,$(TILE_SCAN_NETLIST),$(scan_tile_models),--description $(selftest_dir)/absent_chains.txt,^FAIL description: .*no such file)
 
 # reset runs of tests/reset, each as name:seed:plusargs
 # A run named min_* starts the design from a two-state random state drawn with its seed.
