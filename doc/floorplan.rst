@@ -63,11 +63,36 @@ Scan
 
 After the floorplan every ``DFFHQN`` flip-flop becomes the ``SDFH`` of the same
 drive and threshold, with ``SE`` on ``scan_en``. The kit's ``SDFH`` has only
-``QN``, so each stage of a chain inverts. After a first global placement the
-flip-flops are ordered along a serpentine through vertical bands 10 um wide,
-west to east, and cut into two chains of equal length (1,854 flip-flops each).
-Chain 0 holds the west half and chain 1 the east half. The clock gates keep
-their test enable on ``scan_en``.
+``QN``, so each stage of a chain inverts and a chain's polarity follows from
+its length. After a first global placement the flip-flops are ordered along a
+serpentine through vertical bands 10 um wide, west to east, and cut into two
+chains of equal length (1,854 flip-flops each). This first stitch fixes the
+chain count, the lengths and the ports. The clock gates keep their test enable
+on ``scan_en``.
+
+Once the clock tree is built, the chains are stitched again in the order of the
+tree (``flow/scripts/scan_reorder.tcl``, the first step of
+``flow/scripts/cts_repair.tcl``). A leaf is the net that drives a flip-flop's
+clock pin, which is a copy of a clock gate or a buffer under one. The
+flip-flops of a leaf stand together on a chain, along a nearest-neighbour
+path. The leaves follow a depth-first walk of the tree that takes the nearest
+branch first, so that consecutive leaves share a parent and lie side by side.
+The walk is cut into pieces of the chains' lengths, and each piece goes, in
+either direction, to the chain that it joins with the least wire from the
+chain's input and to its output. Each chain keeps its length, and so its
+polarity.
+
+The placement has not seen the new links, and a long one would load a mission
+net that repair has already sized. A link longer than 10 um, and the link from
+each chain's last flip-flop to its output, therefore leave the flip-flop
+through a buffer of their own. Repeaters that placement repair put on the first
+stitch's links and that drive nothing afterwards are removed.
+
+Hold repair has to delay a link only where the capture clock comes later than
+the launch, which happens between leaves and hardly ever within one. Of the
+tile's 3,706 links, 145 join two leaves and the scan inputs carry 30 hold
+buffers, where the serpentine order had 2,287 such links and 820 buffers (run
+record "Scan chains in the order of the clock tree").
 
 Clock tree and routing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -233,7 +258,20 @@ ordered along the same serpentine as in the tile and cut into 32 segments of
 313 or 314. Chain k takes the free segment, in either direction, with the least
 wire from ``scan_in[k]`` to its first flip-flop and from its last flip-flop to
 the chain input of its tile. Chain 32 holds the 125 ``clk_cfg`` flip-flops.
-The longest chain, a segment and a tile chain, has 2,168 flip-flops (route-14).
+This first stitch sets the top's own length of each chain, and with it the
+chain's polarity. Which chains take 314 depends on the placement, so it can
+change whenever the top is placed again.
+
+After the tree the chains are stitched again as in the tile. The ``clk_core``
+flip-flops of chains 0 to 31 form one walk of their tree, which is cut into 32
+pieces of those chains' lengths. Each piece goes to a chain of its own length,
+with the least wire from the chain's gate at ``scan_in[k]`` and to the chain
+input of its tile. Chain 32 is ordered on the ``clk_cfg`` tree alone. Chain k
+still runs from ``scan_in[k]`` through its own flip-flops and chain k mod 2 of
+tile k div 2 to ``scan_out[k]``, so the longest chain has 2,168 flip-flops. Of
+the top's 10,120 links between its own flip-flops, 505 join two leaves and the
+scan inputs carry 55 hold buffers, where the serpentine order on the same
+placement had 2,154.
 
 Every top scan port passes through an AND2 with ``scan_en`` beside the port.
 In the mission mode the ports are then quiet, and the case analysis of
@@ -315,8 +353,8 @@ Clocking
 
 ``clk_core`` enters on the north edge over the channel between columns 1 and
 2, about in the middle of the die, and ``clk_cfg`` over the west band. The
-registers of both levels hang on one tree of ``clk_core``: the top's tree
-drives each tile's clock pin early by the tile's insertion delay, and each tile
+registers of both levels hang on one tree of ``clk_core``: each tile's clock
+pin taps the top's trunk early by the tile's insertion delay, and each tile
 continues it from that pin with its own tree. ``clk_cfg`` clocks the register
 file alone.
 
@@ -339,27 +377,37 @@ three parts:
   each copy stands in the middle of its group with the gate's clock, enable and
   test enable. A group of 32 is one leaf of the tree builder, so a gate drives
   its registers through at most one buffer.
-* The trunk. The tree builder balances the copies, the ungated registers and,
-  at the top, the sixteen tile clock pins from the clock pin, with wires
-  estimated as M5, where the tree is routed. Registers under different gates
-  then share the trunk down to its last one or two levels, and the removal of
-  clock reconvergence pessimism takes the shared part out of their checks.
-  Paths between the levels share only the trunk above the tile pin, and they
-  carry the derate of both trees below it.
-* SRAM and tile clock pins. The tree builder balances these pins with the
-  clock gates' inputs, while the registers hang a gate and a leaf buffer lower.
-  After the tree, each SRAM takes the nearest net of the trunk through a buffer
-  of its own beside its pin, and every SRAM and tile clock pin gets delay
-  buffers of the size that drives it until its arrival, with the tile's
-  insertion delay from ``build/tile/clock_tree_routed.txt``, comes closest to
-  the mean arrival at the top's registers at SS
-  (``flow/scripts/cts_repair.tcl``). Flat timing checks the result at SS, TT
-  and FF.
+* The trunk. The tree builder balances the copies and the ungated registers
+  of a level from its clock pin, with wires estimated as M5, where the tree is
+  routed. It builds the tree from the LVT buffers ``BUFx4``, ``BUFx6f``,
+  ``BUFx8``, ``BUFx12f``, ``BUFx16f`` and ``BUFx24``, with a ``BUFx24`` at the
+  root. Registers under different gates then share the trunk down to its last
+  one or two levels, and the removal of clock reconvergence pessimism takes the
+  shared part out of their checks.
+* Tile and SRAM clock pins at the top. These pins are taken off the clock
+  before the tree is built, so the tree builder sees the top's registers and
+  copies alone. Once the tree stands, each pin taps the net of the trunk whose
+  arrival, with a tap buffer beside the pin, comes closest to its aim at SS:
+  the mean arrival at the top's registers less the tile's insertion delay for a
+  tile, and that mean for an SRAM (``flow/scripts/cts_repair.tcl``). A net of
+  the trunk is one that a buffer of the tree drives and that no clock gate lies
+  above. The tiles therefore tap the trunk upstream of the top's gate copies by
+  about the tile's insertion delay, and no pin gets delay buffers. The tile's
+  insertion delay is read from ``build/tile/clock_tree_routed.txt``. Flat
+  timing checks the result at SS, TT and FF.
 * ``clk_cfg``. The SRAM clock pins are taken off the clock before the tree is
-  built, since the tree builder would put them on the tree of the blocks. 
+  built, since the tree builder would put them on the tree of the blocks.
   ``clk_cfg`` gets buffers at its root until the mean arrival at its registers
   reaches that of the ``clk_core`` registers that exchange data with them (102
   registers).
+
+In release 1.0 the tree builder balanced the tile clock pins, with the tile's
+insertion delay from its timing view (179.4 ps at SS), against the registers.
+Its tree reached the tile pins through seven or eight levels of RVT buffers at
+384 to 415 ps, so the registers were balanced to about 600 ps at the tree
+stage, and the routed mean came to 545.2 ps at SS. Built over the registers
+alone from LVT buffers, the same placement gives a mean of 344 ps at the tree
+stage (``runs/clock-tree-1.1.rst``).
 
 The copies change the netlist after synthesis. The equivalence check proves the
 layout's netlist against the synthesized one register by register, with copies
@@ -407,6 +455,13 @@ Spread with derates            133.3       95.6        78.1
 ``clk_cfg`` registers          589.7 to    411.0 to    308.5 to
                                604.0       421.3       316.8
 =============================  ==========  ==========  ==========
+
+The flow's own clock report of a level (``build/LEVEL/clock_tree.txt`` after
+the tree, ``build/LEVEL/clock_tree_routed.txt`` routed) counts the level's
+register clock pins alone, with the derates, and gives the tile and SRAM clock
+pins of the top in lines of their own. Flat timing counts the register and
+SRAM clock pins of both levels, without the derates for the skew and with them
+for the spread.
 
 The shift mode gives the same arrivals. Before the copies and the balanced
 pins, route-13 measured 120.1, 75.1 and 50.6 ps (``runs/clock-structure.rst``).

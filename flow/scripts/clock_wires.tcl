@@ -3,19 +3,24 @@
 # that estimate comes out deeper and later than it needs to be.
 set_wire_rc -clock -layer M5
 
-# SRAM clock pins off the tree
-# The tree builder puts the SRAMs on the tree of the blocks, which clocks them later than the registers around them
-# and costs hold buffers at every SRAM input. They are joined to the register tree once it is built.
-set ::sram_clock_pins {}
+# SRAM and tile clock pins off the tree
+# The tree builder would put the SRAMs on the tree of the blocks, and balance each tile pin with the tile's insertion
+# delay against the registers, which pushed the top's registers to about 600 ps at the tree stage. The tree is built
+# over the registers alone, and these pins tap its trunk once it stands.
+set ::macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match fakeram* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[string match fakeram* $master]} {
+    set pin [$inst findITerm clk]
+  } elseif {$master eq "mdet_tile"} {
+    set pin [$inst findITerm clk_core]
+  } else {
     continue
   }
-  set pin [$inst findITerm clk]
-  lappend ::sram_clock_pins $pin [$pin getNet]
+  lappend ::macro_clock_pins $pin [$pin getNet]
   $pin disconnect
 }
-puts "SRAM clock pins taken off the tree: [expr {[llength $::sram_clock_pins] / 2}]"
+puts "SRAM and tile clock pins taken off the tree: [expr {[llength $::macro_clock_pins] / 2}]"
 
 # clock gates in local groups
 if {[info exists ::env(CLOCK_GATE_GROUP)] && $::env(CLOCK_GATE_GROUP) ne ""} {

@@ -1,6 +1,12 @@
-# SRAM clock pins onto the trunk
-# Each SRAM takes the nearest net of its clock that feeds clock gates or registers and has no clock gate above it,
-# through a buffer of its own beside its pin, so that the long wire to the pin does not slow that net's other loads.
+# scan chains ordered by clock leaf
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
+# tile and SRAM clock pins
+# The tiles get a tree of their own from the clock port's net, upstream of the root of the registers' tree, so that
+# a tile pin comes early by the tile's insertion delay without loading the registers' trunk: a root beside the
+# registers' root, a driver for each column in the middle of the spine, and a driver for each pin at the spine's
+# edge under its tile. Each SRAM taps the net of the registers' tree whose arrival, through a buffer beside the pin,
+# comes closest to the registers' mean arrival at the slow corner.
 proc clock_driver {net} {
   foreach term [$net getITerms] {
     if {[$term getIoType] eq "OUTPUT"} {
@@ -10,20 +16,18 @@ proc clock_driver {net} {
   return ""
 }
 
-proc ungated {driver root} {
+proc ungated {driver} {
   set above $driver
   for {set level 0} {$level < 40} {incr level} {
-    set master [[$above getMaster] getName]
-    if {![string match BUF* $master] && ![string match INV* $master]} {
+    if {![string match BUF* [[$above getMaster] getName]]} {
       return 0
     }
-    set input [$above findITerm A]
-    if {$input eq "NULL" || $input eq ""} {
+    set upper [[$above findITerm A] getNet]
+    if {$upper eq "NULL"} {
       return 0
     }
-    set upper [$input getNet]
-    if {$upper eq $root} {
-      return 1
+    if {[llength [$upper getBTerms]]} {
+      return [expr {[[lindex [$upper getBTerms] 0] getName] eq "clk_core"}]
     }
     set above [clock_driver $upper]
     if {$above eq ""} {
@@ -33,121 +37,195 @@ proc ungated {driver root} {
   return 0
 }
 
-set block [ord::get_db_block]
-set micron [expr {double([$block getDbUnitsPerMicron])}]
-foreach {pin root} $::sram_clock_pins {
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set nearest ""
-  set nearest_distance 1e30
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || $net eq $root} {
+proc register_clock_pins {} {
+  all_registers -clock clk_core -clock_pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {$ref eq "mdet_tile" || [string match fakeram* $ref]} {
       continue
     }
-    set sinks 0
-    foreach term [$net getITerms] {
-      if {[$term getIoType] eq "INPUT" && [regexp {^(DFF|SDF|ICG)} [[[$term getInst] getMaster] getName]]} {
-        incr sinks
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+proc clock_buffer {name cell input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  [$buffer findITerm A] connect $input
+  # the net's name differs from the buffer's, which parasitics files would otherwise confuse
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+if {[llength $::macro_clock_pins]} {
+  set block [ord::get_db_block]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set target [mean_arrival [register_clock_pins]]
+
+  set tile_pins {}
+  set sram_pins {}
+  foreach {pin root} $::macro_clock_pins {
+    if {[[[$pin getInst] getMaster] getName] eq "mdet_tile"} {
+      lappend tile_pins $pin
+    } else {
+      lappend sram_pins $pin
+    }
+  }
+
+  if {[llength $tile_pins]} {
+    set tile_insertion ""
+    if {[info exists ::env(TILE_CLOCK_REPORT)]} {
+      set report [open $::env(TILE_CLOCK_REPORT)]
+      foreach line [split [read $report] "\n"] {
+        if {[lindex $line 0] eq "insertion_slow_ps"} {
+          set tile_insertion [lindex $line 1]
+        }
+      }
+      close $report
+    }
+    if {![string is double -strict $tile_insertion]} {
+      error "no insertion_slow_ps of the tile in TILE_CLOCK_REPORT"
+    }
+
+    # root beside the registers' root, on the port's net
+    set port_net [[$block findBTerm clk_core] getNet]
+    set register_root ""
+    foreach term [$port_net getITerms] {
+      if {[string match BUF* [[[$term getInst] getMaster] getName]]} {
+        set register_root [$term getInst]
       }
     }
-    if {$sinks == 0} {
+    if {$register_root eq ""} {
+      error "no root buffer of clk_core found"
+    }
+    lassign [$register_root getLocation] root_x root_y
+    set tile_root [clock_buffer tile_clock_root BUFx24_ASAP7_75t_L $port_net $root_x $root_y]
+
+    # pins by column, the spine between the inner rows
+    set columns {}
+    set inner_north 1e30
+    set inner_south -1e30
+    foreach pin $tile_pins {
+      lassign [$pin getAvgXY] found x y
+      dict lappend columns [expr {int(round($x / $micron))}] $pin
+      if {$y > $root_y} {
+        set inner_north [expr {min($inner_north, $y)}]
+      } else {
+        set inner_south [expr {max($inner_south, $y)}]
+      }
+    }
+    set spine_middle [expr {($inner_north + $inner_south) / 2}]
+
+    # one driver for each column, and one for each pin at the spine's edge under its tile
+    set index 0
+    set tile_drivers {}
+    foreach column [lsort -integer [dict keys $columns]] {
+      set column_x [expr {$column * $micron}]
+      set column_driver [clock_buffer tile_clock_column$index BUFx24_ASAP7_75t_L \
+        [[$tile_root findITerm Y] getNet] $column_x $spine_middle]
+      set offset 0
+      foreach pin [dict get $columns $column] {
+        lassign [$pin getAvgXY] found x y
+        set edge [expr {$y > $spine_middle ? $inner_north - 2 * $micron : $inner_south + 2 * $micron}]
+        set driver [clock_buffer "clock_tap_[[$pin getInst] getName]" BUFx16f_ASAP7_75t_L \
+          [[$column_driver findITerm Y] getNet] [expr {$x + $offset}] $edge]
+        $pin connect [[$driver findITerm Y] getNet]
+        lappend tile_drivers [get_pins [[$pin getInst] getName]/clk_core]
+        set offset [expr {$offset == 0 ? 3 * $micron : 0}]
+      }
+      incr index
+    }
+
+    # stages at the root of the registers' tree
+    # The tile pins reach their aim only if the registers' tree is later than the tile tree by the tile's insertion
+    # delay. CLOCK_TRUNK_STAGES buffers at the registers' root, next to it, delay all of its gate copies alike. The
+    # count comes from flat timing of the routed layout, since the estimates before routing price the wires to the
+    # outer tiles as if they went round the inner ones.
+    for {set stage 0} {$stage < $::env(CLOCK_TRUNK_STAGES)} {incr stage} {
+      set root_net [[$register_root findITerm Y] getNet]
+      insert_buffer -net [get_nets [$root_net getName]] -buffer_cell BUFx24_ASAP7_75t_L \
+        -location [list [expr {$root_x / $micron}] [expr {$root_y / $micron}]] \
+        -buffer_name clock_trunk_stage -net_name clock_trunk_stage_net
+      # the new buffer drives the old net, and the root the new one
+      set register_root [clock_driver $root_net]
+    }
+    estimate_parasitics -placement
+    set target [mean_arrival [register_clock_pins]]
+    set aim [expr {$target - $tile_insertion}]
+    foreach pin $tile_drivers {
+      puts [format "clock pin %s: %.1f ps, aim %.1f ps (estimates before routing)" [get_full_name $pin] \
+        [get_property $pin arrival_max_rise] $aim]
+    }
+  }
+
+  # SRAMs on the nearest fitting net of the registers' trunk, at most one a net
+  set trunk {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
       continue
     }
     set driver [clock_driver $net]
-    if {$driver eq "" || ![ungated $driver $root]} {
+    if {$driver eq "" || ![string match clkbuf* [$driver getName]] || ![ungated $driver]} {
       continue
     }
-    lassign [$driver getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $net
-      set nearest_distance $distance
-    }
+    lassign [$driver getLocation] x y
+    lappend trunk [list $net $x $y [get_property [get_pins [$driver getName]/Y] arrival_max_rise]]
   }
-  if {$nearest eq ""} {
-    error "no trunk net of [$root getName] found for [[$pin getInst] getName]"
-  }
-
-  set driver [clock_driver $nearest]
-  set name "sram_clock_[[$pin getInst] getName]"
-  set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
-  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-  set sram_net [odb::dbNet_create $block $name]
-  $sram_net setSigType CLOCK
-  [$buffer findITerm Y] connect $sram_net
-  $pin connect $sram_net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "SRAM clock %s beside the trunk net %s, %.1f um from its driver" [[$pin getInst] getName] \
-    [$nearest getName] [expr {$nearest_distance / $micron}]]
-}
-
-# SRAM and tile clock pins balanced to the registers
-# The tree builder balances an SRAM or tile clock pin with the clock gates' inputs, while the registers are clocked
-# a gate and a leaf buffer later, so these pins come out early by that much. Each gets delay buffers until its
-# arrival, with the tile's own insertion delay, reaches the mean arrival at the top's registers at the slow corner.
-if {[info exists ::env(TILE_CLOCK_REPORT)]} {
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  set report [open $::env(TILE_CLOCK_REPORT)]
-  set tile_insertion ""
-  foreach line [split [read $report] "\n"] {
-    if {[lindex $line 0] eq "insertion_slow_ps"} {
-      set tile_insertion [lindex $line 1]
-    }
-  }
-  close $report
-  if {![string is double -strict $tile_insertion]} {
-    error "no insertion_slow_ps in $::env(TILE_CLOCK_REPORT)"
-  }
-
-  set register_pins [all_registers -clock clk_core -clock_pins]
-  set sum 0.0
-  foreach register_pin $register_pins {
-    set sum [expr {$sum + [get_property $register_pin arrival_max_rise]}]
-  }
-  set target [expr {$sum / [llength $register_pins]}]
-
-  set balanced {}
-  foreach {pin root} $::sram_clock_pins {
-    lappend balanced [get_pins [[$pin getInst] getName]/clk] 0.0
-  }
-  foreach tile_pin [get_pins -of_objects [get_cells -filter "ref_name == mdet_tile" *] -filter "name == clk_core"] {
-    lappend balanced $tile_pin $tile_insertion
-  }
-  # A delay buffer of the size that drives the pin stands beside it, and one that leaves the pin further from the aim
-  # than before is taken out.
-  set delay_buffers 0
-  foreach {clock_pin insertion} $balanced {
-    set term [sta::sta_to_db_pin $clock_pin]
-    lassign [$term getAvgXY] found pin_x pin_y
-    set location [list [expr {$pin_x / $micron}] [expr {$pin_y / $micron}]]
-    set before [get_property $clock_pin arrival_max_rise]
-    set added 0
-    while {$added < 8} {
-      set error [expr {abs([get_property $clock_pin arrival_max_rise] + $insertion - $target)}]
-      set old_net [$term getNet]
-      set cell [[[clock_driver $old_net] getMaster] getName]
-      insert_buffer -load_pins $clock_pin -buffer_cell $cell -location $location \
-        -buffer_name clock_delay -net_name clock_delay
-      estimate_parasitics -placement
-      if {abs([get_property $clock_pin arrival_max_rise] + $insertion - $target) < $error} {
-        incr added
+  set tapped {}
+  foreach pin $sram_pins {
+    set inst [$pin getInst]
+    set sta_pin [get_pins [$inst getName]/clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set ranked {}
+    foreach candidate $trunk {
+      lassign $candidate net x y arrival
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $micron}]
+      if {$distance > 120 || [$net getName] in $tapped} {
         continue
       }
-      set new_net [$term getNet]
-      set buffer [clock_driver $new_net]
-      $term disconnect
-      $term connect $old_net
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $new_net
-      estimate_parasitics -placement
-      break
+      lappend ranked [list [expr {abs($arrival + 20.0 + 0.3 * $distance - $target)}] $net $distance]
     }
-    incr delay_buffers $added
-    puts [format "clock pin %s: %.1f to %.1f ps with %d delay buffers, insertion %.1f, registers at %.1f" \
-      [get_full_name $clock_pin] $before [get_property $clock_pin arrival_max_rise] $added $insertion $target]
+    set name "clock_tap_[$inst getName]"
+    set best ""
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 7] {
+      lassign $candidate predicted net distance
+      set buffer [clock_buffer $name BUFx8_ASAP7_75t_L $net $pin_x $pin_y]
+      set tap_net [[$buffer findITerm Y] getNet]
+      $pin connect $tap_net
+      estimate_parasitics -placement
+      set arrival [get_property $sta_pin arrival_max_rise]
+      if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+        set best [list $net $arrival $distance]
+      }
+      $pin disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $tap_net
+    }
+    if {$best eq ""} {
+      error "no net of the trunk within 120 um of [$inst getName]"
+    }
+    lassign $best net arrival distance
+    lappend tapped [$net getName]
+    set buffer [clock_buffer $name BUFx8_ASAP7_75t_L $net $pin_x $pin_y]
+    $pin connect [[$buffer findITerm Y] getNet]
+    puts [format "clock pin %s: taps %s, %.1f um from its driver, at %.1f ps against an aim of %.1f" \
+      [get_full_name $sta_pin] [$net getName] $distance $arrival $target]
   }
-  puts "clock delay buffers at SRAM and tile pins: $delay_buffers"
+  estimate_parasitics -placement
+  puts [format "registers at %.1f ps before the taps and %.1f after" $target [mean_arrival [register_clock_pins]]]
 }
 
 # clk_cfg balanced to clk_core at the crossing registers
@@ -178,14 +256,6 @@ if {[llength [get_clocks -quiet clk_cfg]] == 1} {
   set cfg_clock_pins [all_registers -clock clk_cfg -clock_pins]
   if {[llength $core_clock_pins] == 0 || [llength $cfg_clock_pins] == 0} {
     error "no crossing registers found between clk_core and clk_cfg"
-  }
-
-  proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    }
-    return [expr {$sum / [llength $pins]}]
   }
 
   set core_arrival [mean_arrival $core_clock_pins]

@@ -135,6 +135,7 @@ foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
 }
 set all_low 1e30
 set all_high -1e30
+set means {}
 dict for {class pins} $classes {
   if {![llength $pins]} {
     puts "FLAT FAIL $mode $corner: no $class clock pins"
@@ -158,6 +159,7 @@ dict for {class pins} $classes {
   figure $report ${class}_earliest_ps [format %.1f $low]
   figure $report ${class}_latest_ps [format %.1f $high]
   figure $report ${class}_mean_ps [format %.1f [expr {$sum / [llength $pins]}]]
+  dict set means $class [expr {$sum / [llength $pins]}]
   set all_low [expr {min($all_low, $low)}]
   set all_high [expr {max($all_high, $high)}]
 }
@@ -180,4 +182,24 @@ figure $report clock_skew_ps [format %.1f [expr {$all_high - $all_low}]]
 close $report
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
+
+# limits of the clock structure
+# The skew of the requirements holds at every corner. At SS the top's registers must be clocked within 400 ps and
+# the spread with the derates must stay within 120 ps, the aims of the floorplan document (section Clocking).
+set misses {}
+if {$all_high - $all_low > 120.0} {
+  lappend misses [format "skew %.1f ps over 120" [expr {$all_high - $all_low}]]
+}
+if {$corner eq "slow"} {
+  if {[dict get $means top] > 400.0} {
+    lappend misses [format "top registers' mean arrival %.1f ps over 400" [dict get $means top]]
+  }
+  if {$spread > 120.0} {
+    lappend misses "spread with the derates $spread ps over 120"
+  }
+}
+if {[llength $misses]} {
+  puts "FLAT FAIL $mode $corner: [join $misses {, }]"
+  exit 1
+}
 exit 0

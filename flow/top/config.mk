@@ -49,11 +49,13 @@ export SCAN_CHAINS = 33
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/place_report.tcl
 
 # clock tree
-# The tree builder balances each tile's clock pin against the tile's own insertion delay from its timing view, so
-# the pin is driven early by that much. Each clock gate is first copied for every group of at most 32 registers, as
-# in the tile. The SRAMs' clock pins join the register tree after it is built.
+# The tree is built over the registers and the copies of the clock gates, each gate copied for every group of at
+# most 32 registers as in the tile. The tiles' clock pins then get a tree of their own from the clock port, and the
+# registers' tree takes CLOCK_TRUNK_STAGES buffers at its root, so that the tile pins lead the registers by the
+# tile's insertion delay. The SRAMs' clock pins tap the registers' tree.
 export PRE_CTS_TCL = $(PROJECT)/flow/scripts/clock_wires.tcl
 export CLOCK_GATE_GROUP = 32
+export CLOCK_TRUNK_STAGES = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/scripts/cts_repair.tcl
 export MODE_SDC = $(PROJECT)/build/top/flow.sdc
