@@ -9,12 +9,16 @@ top_results := build/top/results/asap7/mdet_top/base
 
 # clock tree and repair settings of each level
 # The tree's skew is bounded, because registers on port paths must stay within 5% of the period of the mean
-# arrival, and the tree builder would otherwise spend skew on timing. At the top, repair puts no buffers against
+# arrival, and the tree builder would otherwise spend skew on timing. The tree is built from LVT buffers with a
+# BUFx24 at the root: at the top's tree stage these gave a mean arrival of 344 ps against 470 ps with the buffers
+# that the tree builder picks by itself, which are RVT. At the top, repair puts no buffers against
 # crosstalk on the nets into and over the tiles, which no limit asks for (22,217 buffers at route-1).
-tile_settings := CTS_ARGS='-max_skew 30' \
+cts_args := CTS_ARGS='-max_skew 30 -root_buf BUFx24_ASAP7_75t_L \
+	-buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}'
+tile_settings := $(cts_args) \
 	POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/hooks/routed_repair.tcl \
 	MISSION_SDC=$(CURDIR)/build/tile/mission.sdc
-top_settings := CTS_ARGS='-max_skew 30' \
+top_settings := $(cts_args) \
 	PRE_RESIZE_TCL=$(CURDIR)/tools/hooks/repair_settings.tcl \
 	PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/hooks/repair_settings.tcl \
 	POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/hooks/routed_repair.tcl
@@ -69,9 +73,15 @@ $(tile_results)/3_place.odb: $(tile_results)/2_floorplan.odb $(tile_place_script
 	$(call to_def,tile,3_place)
 
 # clock tree, with repair against the built tree
-tile_cts_scripts := $(addprefix flow/scripts/,clock_wires.tcl cts_repair.tcl clock_report.tcl)
+tile_cts_scripts := $(addprefix flow/scripts/,clock_wires.tcl cts_repair.tcl clock_report.tcl scan_reorder.tcl clock_gate_split.tcl)
 
-$(tile_results)/4_cts.odb: $(tile_results)/3_place.odb flow/tile/config.mk $(tile_cts_scripts)
+# the tree builder's settings, rewritten only when they change, so that a change to them redoes the tree
+build/%/cts_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(cts_args)" > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(tile_results)/4_cts.odb: $(tile_results)/3_place.odb flow/tile/config.mk $(tile_cts_scripts) build/tile/cts_settings.txt
 	$(call orfs,tile,do-cts)
 
 # global route, with repair on its wires
@@ -141,9 +151,9 @@ $(top_results)/3_place.odb: $(top_results)/2_floorplan.odb $(top_place_scripts)
 	$(call to_def,top,3_place)
 
 # clock tree, with each tile's clock pin driven early by the tile's insertion delay
-top_cts_scripts := $(addprefix flow/scripts/,clock_wires.tcl cts_repair.tcl clock_report.tcl)
+top_cts_scripts := $(addprefix flow/scripts/,clock_wires.tcl cts_repair.tcl clock_report.tcl scan_reorder.tcl clock_gate_split.tcl)
 
-$(top_results)/4_cts.odb: $(top_results)/3_place.odb flow/top/config.mk $(top_cts_scripts)
+$(top_results)/4_cts.odb: $(top_results)/3_place.odb flow/top/config.mk $(top_cts_scripts) build/top/cts_settings.txt
 	$(call orfs,top,do-cts)
 
 $(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb tools/hooks/repair_settings.tcl
