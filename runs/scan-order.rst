@@ -85,36 +85,36 @@ of the order. Hold buffers by the endpoint they delay, from
 ``flow/scripts/hold_report.tcl`` on the final databases, and the routed figures
 of the flow's report:
 
-==========================  ============  ============
-Tile                        route-14      scan-order
-==========================  ============  ============
-Scan inputs                 820           30
-Register data               577           568
-Total                       1,397         598
-Hold buffer area (um2)      106.2 (3.22%) 58.0 (1.78%)
-Setup, SS (ps)              +11.5         +16.8
-Hold, SS / FF (ps)          +26.1 / +9.8  +23.9 / +10.1
-SLVT share                  12.9%         16.1%
-Cells                       22,663        21,972
-==========================  ============  ============
+==========================  ==============  ==============
+Tile                        route-14        scan-order
+==========================  ==============  ==============
+Scan inputs                 820             30
+Register data               577             568
+Total                       1,397           598
+Hold buffer area (um2)      106.2 (3.22%)   58.0 (1.78%)
+Setup, SS (ps)              +11.5           +16.8
+Hold, SS / FF (ps)          +26.1 / +9.8    +23.9 / +10.1
+SLVT share                  12.9%           16.1%
+Cells                       22,663          21,972
+==========================  ==============  ==============
 
-==========================  ============  ============  ============
-Top                         route-14      scan-order,   scan-order
-                                          serpentine
-==========================  ============  ============  ============
-Scan inputs                 2,044         2,154         55
-Capture of tile outputs     1,742         1,419         1,286
-Other register data         1,038         816           1,018
-SRAM inputs                 607           867           912
-Other logic inputs          675           622           483
-Output ports                24            0             0
-Total                       6,130         5,878         3,754
-Hold buffer area (um2)      493.1 (5.68%) 468.4 (5.39%) 304.9 (3.58%)
-Setup, SS (ps)              +10.6         +1.1          +1.2
-Hold, SS / FF (ps)          +16.7 / +7.0  +26.4 / +7.7  +27.8 / +10.0
-SLVT share                  10.0%         11.1%         12.4%
-Cells                       61,769        61,571        59,430
-==========================  ============  ============  ============
+==========================  ==============  ==============  ==============
+Top                         route-14        scan-order,     scan-order
+                                            serpentine
+==========================  ==============  ==============  ==============
+Scan inputs                 2,044           2,154           55
+Capture of tile outputs     1,742           1,419           1,286
+Other register data         1,038           816             1,018
+SRAM inputs                 607             867             912
+Other logic inputs          675             622             483
+Output ports                24              0               0
+Total                       6,130           5,878           3,754
+Hold buffer area (um2)      493.1 (5.68%)   468.4 (5.39%)   304.9 (3.58%)
+Setup, SS (ps)              +10.6           +1.1            +1.2
+Hold, SS / FF (ps)          +16.7 / +7.0    +26.4 / +7.7    +27.8 / +10.0
+SLVT share                  10.0%           11.1%           12.4%
+Cells                       61,769          61,571          59,430
+==========================  ==============  ==============  ==============
 
 The hold buffers on scan inputs fell by 96% in the tile and by 97% at the top,
 against route-14 and against the serpentine on the same placement. Over the
@@ -155,16 +155,16 @@ tile and 5 at the top whose leaves' slow arrivals differ by more than the
 the SPEF) found 1 such link in the tile and 7 at the top, and counted the hold
 buffers on every scan link:
 
-==========================================  ============  ============
-Routed links between own flip-flops         Tile          Top
-==========================================  ============  ============
-Links within one leaf                       3,561         9,615
-Hold buffers on them                        12            4
-Links between leaves                        145           505
-Hold buffers on them                        14 (1.05 um2) 49 (3.34 um2)
-Links between leaves apart by over 8 ps     1             7
-Hold buffers on them                        0             1 (0.06 um2)
-==========================================  ============  ============
+==========================================  ==============  ==============
+Routed links between own flip-flops         Tile            Top
+==========================================  ==============  ==============
+Links within one leaf                       3,561           9,615
+Hold buffers on them                        12              4
+Links between leaves                        145             505
+Hold buffers on them                        14 (1.05 um2)   49 (3.34 um2)
+Links between leaves apart by over 8 ps     1               7
+Hold buffers on them                        0               1 (0.06 um2)
+==========================================  ==============  ==============
 
 The remaining hold buffers on scan inputs are 4 in the tile and 2 at the top on
 the links from the scan ports. The kit's lockup latch is ``DLLx1_ASAP7_75t_R``,
