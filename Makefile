@@ -292,7 +292,7 @@ signoff-top: final-top
 
 # Sign-off from a clean checkout, outside CI: both levels to GDS with their views, both whole runs and the checks
 # that the command does not make. Every step runs even after a failure, and the target fails if any step did.
-signoff_steps := final-tile views-tile final-top views-top handoff signoff-tile signoff-top flat-timing corner-reports \
+signoff_steps := final-tile views-tile final-top views-top handoff signoff-tile signoff-top flat-timing corner-reports power-groups \
 	check-floorplan check-routed scan latency fourstate resets formal
 signoff_logs := build/signoff/steps
 

@@ -6,7 +6,9 @@ through it: area and pin counts against the floorplan, timing budgets across
 the tile boundary and the corners, the clock and power plans, and the design's
 own hazards. Each row below is a fault that a failing case showed, with the fix
 that the specification now carries and the bench run or flow run that covers
-it. Bench runs are named by their ``+test`` argument.
+it. Bench runs are named by their ``+test`` argument. Rows 26 to 35 come from
+the review of release 1.1's clock plan (floorplan document, section
+Clocking), read against the requirements and the plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +164,56 @@ The runs named are route-14 and the whole sign-off runs of its release run
      - low
      - The text is corrected. The spine takes the freed height for its logic.
      - flat broadcast and stall setup at SS
+   * - 26
+     - The clock structure's aims (top registers within 400 ps on the mean at SS, the spread with the derates within 120 ps at SS) were not checks, and route-14 met the skew with a spread of 133.3 ps and a mean of 545.2 ps.
+     - high
+     - Flat timing fails on a skew over 120 ps at any corner, and at SS on a mean over 400 ps or a spread with the derates over 120 ps. It was seen to fail on route-14.
+     - ``make flat-timing``
+   * - 27
+     - A tile pin that taps a trunk net by arrival can miss its aim by half a level of the tree, and a tile that is early or late loses that on the broadcast, stall or minima paths, although both levels pass on their own shares.
+     - medium
+     - The tiles get a tree of their own from the clock port with fixed sizes, and the registers' tree one stage at its root. Flat timing reports the tile registers' mean against the top's at each corner.
+     - ``make flat-timing``, tile against top mean at SS, TT and FF
+   * - 28
+     - Aims taken on the estimates of the tree stage mix those with the tile's routed insertion delay, and the routed top comes out faster than its estimate.
+     - medium
+     - The number of stages is set from flat timing of the routed layout, not from the estimates, which priced the outer tiles' wires 40 ps too high.
+     - ``make flat-timing``, ``runs/clock-tree-1.1.rst``
+   * - 29
+     - The tile's insertion delay is read from one report of the tile's build, which could be stale or missing.
+     - medium
+     - The top's flow stops on a missing value, and the top is placed again whenever the tile's views change, since its synthesis depends on them. With a fixed count of stages the value is reported, not used.
+     - the top's tree stage log
+   * - 30
+     - Taps on the registers' trunk load it after the tree builder has balanced it.
+     - medium
+     - The tiles no longer tap the trunk. Each SRAM taps a net of its own, within 120 um, and the registers' mean is measured again after the taps (384.1 ps against 383.6 ps).
+     - the top's tree stage log, ``make flat-timing``
+   * - 31
+     - The tree's 30 ps bound applies on estimates, while the 37 ps window of the port registers applies to the routed layout, and the ``clk_cfg`` match had no tolerance.
+     - medium
+     - None to the plan. Sign-off judges the port registers against the mean at each corner, and the ``clk_cfg`` registers are matched within 10 ps at SS.
+     - sign-off ``clocks`` at both levels
+   * - 32
+     - A long tap wire drifts from its SS balance at TT and FF, and its slope at the tap buffer can be slow.
+     - low
+     - SRAM taps are limited to 120 um. The tile tree's wires to the outer rows run on M7, and sign-off holds the clock slew at every pin.
+     - sign-off ``clocks`` and ``electrical``, flat timing at FF
+   * - 33
+     - The tiles share the clock with the top's registers only down to the clock port's net, so the derates act on both trees below it.
+     - low
+     - None needed. The paths between the levels carry the derate of both trees, and flat timing gives their slack.
+     - flat broadcast and stall slack at each corner
+   * - 34
+     - The SRAMs aim at the top's mean, not at the registers on their own pins, and their views are typical only.
+     - low
+     - None to the plan. Sign-off times the SRAM pins with the 10% derate of typical-only views, and their figures stay estimates.
+     - sign-off ``slack`` at the top
+   * - 35
+     - The clocking text was inconsistent: the ``clk_cfg`` item spoke of the SRAM pins, the part count did not match the list, and run records were cited by file name.
+     - low
+     - The text is corrected.
+     - the floorplan document, section Clocking
 
 Findings that needed no change
 ------------------------------

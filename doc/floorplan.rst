@@ -367,8 +367,7 @@ gate would have a subtree of its own, five levels deep, and a launching and a
 capturing register under different gates would share little more than the
 clock pin. The derates of the constraints act on every part of the clock paths
 that two registers do not share, so that structure costs hold buffers and
-widens the spread of arrivals. The trees of both levels are therefore built in
-three parts:
+widens the spread of arrivals. The trees are therefore built as follows:
 
 * Clock gates in local groups. Before the tree is built, each clock gate is
   copied once for every group of at most 32 registers
@@ -377,47 +376,54 @@ three parts:
   each copy stands in the middle of its group with the gate's clock, enable and
   test enable. A group of 32 is one leaf of the tree builder, so a gate drives
   its registers through at most one buffer.
-* The trunk. The tree builder balances the copies and the ungated registers
-  of a level from its clock pin, with wires estimated as M5, where the tree is
-  routed. It builds the tree from the LVT buffers ``BUFx4``, ``BUFx6f``,
-  ``BUFx8``, ``BUFx12f``, ``BUFx16f`` and ``BUFx24``, with a ``BUFx24`` at the
-  root. Registers under different gates then share the trunk down to its last
-  one or two levels, and the removal of clock reconvergence pessimism takes the
-  shared part out of their checks.
-* Tile and SRAM clock pins at the top. These pins are taken off the clock
-  before the tree is built, so the tree builder sees the top's registers and
-  copies alone. Once the tree stands, each pin taps the net of the trunk whose
-  arrival, with a tap buffer beside the pin, comes closest to its aim at SS:
-  the mean arrival at the top's registers less the tile's insertion delay for a
-  tile, and that mean for an SRAM (``flow/scripts/cts_repair.tcl``). A net of
-  the trunk is one that a buffer of the tree drives and that no clock gate lies
-  above. The tiles therefore tap the trunk upstream of the top's gate copies by
-  about the tile's insertion delay, and no pin gets delay buffers. The tile's
-  insertion delay is read from ``build/tile/clock_tree_routed.txt``. Flat
-  timing checks the result at SS, TT and FF.
-* ``clk_cfg``. The SRAM clock pins are taken off the clock before the tree is
-  built, since the tree builder would put them on the tree of the blocks.
-  ``clk_cfg`` gets buffers at its root until the mean arrival at its registers
-  reaches that of the ``clk_core`` registers that exchange data with them (102
-  registers).
+* The registers' tree. The tree builder balances the copies and the ungated
+  registers of a level from its clock pin, with wires estimated as M5, where
+  the tree is routed. It builds the tree from the LVT buffers ``BUFx4``,
+  ``BUFx6f``, ``BUFx8``, ``BUFx12f``, ``BUFx16f`` and ``BUFx24``, with a
+  ``BUFx24`` at the root. Registers under different gates then share the trunk
+  down to its last one or two levels, and the removal of clock reconvergence
+  pessimism takes the shared part out of their checks. At the top, one
+  ``BUFx24`` stage is added beside the root once the tree stands
+  (``CLOCK_TRUNK_STAGES``), so that every gate copy hangs later by that much.
+* Tile clock pins at the top. These pins are taken off the clock before the
+  tree is built and get a tree of their own from the clock port's net: a
+  ``BUFx24`` beside the registers' root, a ``BUFx24`` for each column in the
+  middle of the spine, and a ``BUFx16f`` for each pin at the spine's edge under
+  its tile. The wires to the outer rows cross the inner tiles on M7. The tile
+  pins thus tap the clock upstream of the registers' tree, and the added stage
+  of that tree sets their lead to the tile's insertion delay. No pin gets delay
+  buffers.
+* SRAM clock pins at the top. These too are taken off before the tree. Each
+  then taps the net of the registers' tree whose arrival, through a ``BUFx8``
+  beside the pin, comes closest to the registers' mean arrival at SS, among
+  the nets within 120 um that a buffer of the tree drives with no clock gate
+  above, one SRAM to a net (``flow/scripts/cts_repair.tcl``).
+* ``clk_cfg``. Its own tree gets buffers at its root until the mean arrival at
+  its registers comes within 10 ps of that of the ``clk_core`` registers that
+  exchange data with them (102 registers) at SS.
+
+The count of added stages is set from flat timing of the routed layout. The
+estimates before routing price the wires to the outer tiles as if they went
+round the inner ones: they gave the tile pins 195 to 245 ps at SS, where
+the routed layout has 162 to 187 ps, so an aim computed on them would have
+added three stages. With one stage the tile registers are clocked 5.8 ps
+before the top's at SS, and with two 27.8 ps before
+(``runs/clock-tree-1.1.rst``). Flat timing checks the result at SS, TT and FF.
 
 In release 1.0 the tree builder balanced the tile clock pins, with the tile's
 insertion delay from its timing view (179.4 ps at SS), against the registers.
 Its tree reached the tile pins through seven or eight levels of RVT buffers at
 384 to 415 ps, so the registers were balanced to about 600 ps at the tree
-stage, and the routed mean came to 545.2 ps at SS. Built over the registers
-alone from LVT buffers, the same placement gives a mean of 344 ps at the tree
-stage (``runs/clock-tree-1.1.rst``).
+stage, and the routed mean came to 545.2 ps at SS.
 
 The copies change the netlist after synthesis. The equivalence check proves the
 layout's netlist against the synthesized one register by register, with copies
 of a clock gate allowed, and the synthesized netlist against the RTL, so the
 two proofs cover the copies (``make equiv-tile``, ``make equiv-top``).
 
-The scan chains are stitched after the first global placement, before the
-copies are made, along a serpentine through the die. Neighbours on a chain lie
-close together, so they mostly fall into one group, and those under different
-gates share the trunk as any other pair of registers does.
+The scan chains are stitched again once the tree stands, in the order of its
+leaves (section Scan of each level), so that neighbours on a chain mostly hang
+on one leaf net and their shift paths need no hold buffers.
 
 The tree's skew within a level is bounded at 30 ps (``-max_skew``), because the
 registers on port paths must lie within 5% of the period (37 ps) of the mean
@@ -441,6 +447,12 @@ them twice. The spread with the early and late derates, the earliest early
 arrival to the latest late one, is reported beside it, and so are the
 ``clk_cfg`` registers' arrivals, which are balanced at the crossings and not
 counted in the measure.
+
+Flat timing fails where the skew exceeds 120 ps at any corner, and where at
+SS the top's registers are clocked later than 400 ps on the mean or the spread
+with the derates exceeds 120 ps. The last two are the aims of the clock
+structure: the spread with the derates is about the skew plus a tenth of the
+mean arrival, so a late tree spends the margin that the skew leaves.
 
 =============================  ==========  ==========  ==========
 Route-14, func mode (ps)       SS          TT          FF
