@@ -108,6 +108,19 @@ where setup repair aims at 10 ps. The routed repair reads the mission
 constraints with ``scan_en`` at 0, as sign-off does, because the tile is placed
 with ``scan_en`` free and the scan flip-flops' setup arcs differ with it.
 
+After the routed repair, cells are moved to a higher threshold voltage where
+their paths can afford it (``flow/scripts/vt_recovery.tcl``). An SLVT cell
+becomes the LVT cell of the same size, and an LVT cell the RVT one. Both have
+the same outline and pins, so no wire changes. A swap is kept only where every
+path through the cell still has 10 ps of setup at SS and 7 ps of hold at FF,
+the aims of the routed repair, and no slew, load or fanout limit is newly
+broken. The mission constraints are checked first and then the level's flow
+constraints, whose free ``scan_en`` also times the scan paths for hold. Cells
+on the clock network, the clock gates and cells kept from repair are left
+alone. At SS the LVT cell is about 22% slower than its SLVT twin and leaks
+16% as much, and the RVT cell is about 31% slower than the LVT one and leaks
+15% as much.
+
 The insertion delay is the mean arrival of ``clk_core`` at the registers, with
 the derates of the constraints, midway between early and late. The routed build
 writes it to ``build/tile/clock_tree_routed.txt``, and the top's flow takes it
@@ -282,6 +295,11 @@ Routing layers
 ~~~~~~~~~~~~~~
 
 Signals route on M2 to M7, and M8 and M9 carry the supply alone.
+
+The routed top gets the same threshold-voltage recovery as the tile (section
+Tile, Clock tree and routing). Its aims hold in the mission mode and in the
+shift mode, and the buffers in front of the SRAM and tile clock pins count as
+part of the clock network.
 
 Power grid
 ----------

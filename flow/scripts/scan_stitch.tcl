@@ -207,6 +207,15 @@ if {![dict size $tiles]} {
   # segment's first flop and from the last flop to the tile's chain input.
   set core_chains [expr {2 * [dict size $tiles]}]
   set parts [segments [serpentine [dict get $domains clk_core]] $core_chains]
+
+  # The chains in SCAN_LONG_CHAINS take the longer segments. Every stage inverts, so a chain's length sets its
+  # polarity, and the list keeps the polarity of each chain as the hand-off of release 1.0 gave it.
+  set long_length [tcl::mathfunc::max {*}[lmap part $parts { llength $part }]]
+  set long_chains $::env(SCAN_LONG_CHAINS)
+  set long_parts [llength [lsearch -all [lmap part $parts { llength $part }] $long_length]]
+  if {$long_parts != [llength $long_chains]} {
+    utl::error FLW 924 "$long_parts segments of $long_length flops for [llength $long_chains] chains in SCAN_LONG_CHAINS"
+  }
   set taken {}
   for {set chain 0} {$chain < $core_chains} {incr chain} {
     set tile [dict get $tiles [expr {$chain / 2}]]
@@ -216,8 +225,9 @@ if {![dict size $tiles]} {
     set best {}
     set best_cost 0
     set index 0
+    set length [expr {$chain in $long_chains ? $long_length : $long_length - 1}]
     foreach part $parts {
-      if {$index ni $taken} {
+      if {$index ni $taken && [llength $part] == $length} {
         foreach order [list $part [lreverse $part]] {
           lassign [centre [lindex $order 0]] first_x first_y
           lassign [centre [lindex $order end]] last_x last_y

@@ -46,6 +46,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 33
+# chains with 314 of the top's flip-flops, the rest have 313
+export SCAN_LONG_CHAINS = 2 3 6 7 9 11 15 19 21 22 27 28
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/place_report.tcl
 
 # clock tree
