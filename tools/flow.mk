@@ -89,7 +89,7 @@ $(tile_results)/5_1_grt.odb: $(tile_results)/4_cts.odb
 	$(call orfs,tile,do-5_1_grt)
 
 # detailed route on M2 to M6, after the rows are filled
-$(tile_results)/5_2_route.odb: $(tile_results)/5_1_grt.odb flow/scripts/fill_rows.tcl tools/hooks/routed_repair.tcl \
+$(tile_results)/5_2_route.odb: $(tile_results)/5_1_grt.odb flow/scripts/fill_rows.tcl tools/hooks/routed_repair.tcl flow/scripts/vt_recovery.tcl \
 		flow/scripts/clock_gate_setup.tcl build/tile/mission.sdc
 	$(call orfs,tile,do-5_2_route)
 
@@ -160,7 +160,8 @@ $(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb tools/hooks/repair_settings
 	$(call orfs,top,do-5_1_grt)
 
 # detailed route on M2 to M7
-$(top_results)/5_2_route.odb: $(top_results)/5_1_grt.odb flow/scripts/fill_rows.tcl tools/hooks/routed_repair.tcl flow/scripts/clock_gate_setup.tcl
+$(top_results)/5_2_route.odb: $(top_results)/5_1_grt.odb flow/scripts/fill_rows.tcl tools/hooks/routed_repair.tcl flow/scripts/clock_gate_setup.tcl \
+		flow/scripts/vt_recovery.tcl
 	$(call orfs,top,do-5_2_route)
 
 $(top_results)/6_final.odb: $(top_results)/5_2_route.odb flow/scripts/route_report.tcl flow/scripts/clock_report.tcl \

@@ -17,6 +17,8 @@ read_sdc $mission_sdc
 set setup_margin 10
 set hold_margin 7
 set design [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)]
+# the kit's delay cells, which the platform bars, for hold (flow/scripts/cts_repair.tcl)
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extraction \
   -design_args $design
 
@@ -36,3 +38,6 @@ read_sdc $::env(MODE_SDC)
 unset_case_analysis [get_ports scan_en]
 repair_routed_timing -rounds 1 -skip_hold -setup_margin -1000 -extract_args $extraction -design_args $design
 read_sdc $::env(MODE_SDC)
+
+# threshold-voltage recovery on the repaired routes
+source [file join [file dirname [file normalize [info script]]] ../../flow/scripts/vt_recovery.tcl]
