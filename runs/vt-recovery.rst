@@ -5,11 +5,9 @@ Repair chose the SLVT cells of route-14 while timing was still closing, and
 nothing gave back what the routed slack allows. A stage after the routed
 repair of each level (``flow/scripts/vt_recovery.tcl``, sourced at the end of
 the routed repair hook) now moves cells one flavour up, SLVT to LVT and LVT to
-RVT, at the same size and footprint. Run vt-1 rebuilt both levels with it from
-the routed stage on. The leakage of the whole block at SS fell from 4.75 to
-3.15 mW (estimate, the SRAMs from their typical view), 34% less, but flat
-timing of the mission mode at SS fails by 18.1 ps, so vt-1 does not stand as a
-release.
+RVT, at the same size and footprint. Run vt-1 tried it on release 1.0's clock
+tree, and run vt-2 on the clock tree of release 1.1 (``runs/clock-tree-1.1.rst``),
+both with a setup aim of 10 ps. Release 1.1 keeps 15 ps (section Setup aim).
 
 Method
 ------
@@ -96,33 +94,33 @@ Change               -33.7%            -21.7%            -15.9%
 Slack in ps. The level rows are the flow's routed report of each level
 (``make check-routed``), the flat rows ``make flat-timing``:
 
-==========================  ======  =========  =========  =========
-Check                       Mode    Route-14   vt-1       Target
-==========================  ======  =========  =========  =========
-Tile setup, SS              func    +11.5      +10.0      >= 0
-Tile hold, SS / FF          func    +26.1 /    +26.0 /    >= 0
-                                    +9.8       +9.9
-Top setup, SS               func    +10.6      +10.1      >= 0
-Top hold, SS / FF           func    +16.7 /    +29.3 /    >= 0
-                                    +7.0       +11.6
-Flat setup, SS / TT / FF    func    +7.6 /     -18.1 /    >= 0
-                                    +81.3 /    +100.6 /
-                                    +140.7     +132.4
-Flat hold, SS / TT / FF     func    +23.6 /    +26.0 /    >= 0
-                                    +16.0 /    +16.4 /
-                                    +9.8       +9.9
-Flat setup, SS / TT / FF    shift   +4,176.0 / +4,179.8 / >= 0
-                                    +4,265.3 / +4,260.2 /
-                                    +4,311.5   +4,299.4
-Flat hold, SS / TT / FF     shift   +26.0 /    +26.0 /    >= 0
-                                    +16.0 /    +16.4 /
-                                    +9.8       +9.9
-Stall setup, SS             func    +91.9      +18.3      >= 0
-Broadcast setup, SS         func    +55.8      +10.1      >= 0
-Clock skew, SS / TT / FF    both    77.9 /     58.7 /     120
-                                    55.2 /     49.0 /
-                                    46.6       51.4
-==========================  ======  =========  =========  =========
+==========================  ======  ===========  ===========  =========
+Check                       Mode    Route-14     vt-1         Target
+==========================  ======  ===========  ===========  =========
+Tile setup, SS              func    +11.5        +10.0        >= 0
+Tile hold, SS / FF          func    +26.1 /      +26.0 /      >= 0
+                                    +9.8         +9.9
+Top setup, SS               func    +10.6        +10.1        >= 0
+Top hold, SS / FF           func    +16.7 /      +29.3 /      >= 0
+                                    +7.0         +11.6
+Flat setup, SS / TT / FF    func    +7.6 /       -18.1 /      >= 0
+                                    +81.3 /      +100.6 /
+                                    +140.7       +132.4
+Flat hold, SS / TT / FF     func    +23.6 /      +26.0 /      >= 0
+                                    +16.0 /      +16.4 /
+                                    +9.8         +9.9
+Flat setup, SS / TT / FF    shift   +4,176.0 /   +4,179.8 /   >= 0
+                                    +4,265.3 /   +4,260.2 /
+                                    +4,311.5     +4,299.4
+Flat hold, SS / TT / FF     shift   +26.0 /      +26.0 /      >= 0
+                                    +16.0 /      +16.4 /
+                                    +9.8         +9.9
+Stall setup, SS             func    +91.9        +18.3        >= 0
+Broadcast setup, SS         func    +55.8        +10.1        >= 0
+Clock skew, SS / TT / FF    both    77.9 /       58.7 /       120
+                                    55.2 /       49.0 /
+                                    46.6         51.4
+==========================  ======  ===========  ===========  =========
 
 The routed check passed at both levels (SLVT 5.2% in the tile, 3.8% at the
 top, 5.0% over the block, hold buffers 3.34% of the cell area).
@@ -137,8 +135,23 @@ stopped at about 18,000 candidates once the paths through the rest had no
 more than 10 ps in hand. The clock network, the clock gates and the cells kept
 from repair were never candidates.
 
-Flat timing
------------
+Setup aim
+---------
+
+Run vt-2 took both levels of the release-1.1 tree through the stage with the
+routed repair's aim of 10 ps. The whole block's leakage at SS fell from 4.746
+to 3.516 mW (corner reports: tile 0.161 mW, top 0.940 mW), 25.9% less. Flat
+timing at SS passed (setup +5.2 ps, hold +27.1 ps), but the stall and
+broadcast paths fell from +107.0 and +93.3 ps before the stage to +11.4 and
++17.4 ps, since each level spends its own share down to the aim. Sign-off of
+the top (``--only slack,electrical``) read +0.6 ps of setup at SS on the stall
+path into ``g_tile[7]`` and +4.7 ps on a broadcast path, where the flow read
+10 ps: the gap of ``runs/flow-signoff-gap.rst``. The stage's setup aim is
+therefore 15 ps, 5 ps above the repair's. The release run's figures are in
+``runs/release-1.1.rst``.
+
+Flat timing of vt-1
+-------------------
 
 Flat timing of the mission mode at SS reads -18.1 ps of setup and a TNS of
 -1,349.7 ps, where each level holds 10 ps on its own. The failing paths are
@@ -165,4 +178,4 @@ footprint check was seen to fail on a copy of the LVT cell library with one
 pin rectangle of ``INVx1_ASAP7_75t_L`` moved by 9 nm, and to pass on the
 platform's own, in a session outside the flow. The stage is not a
 prerequisite of the routed stage in the make include, so a change to it alone
-does not redo the routed stage.
+did not redo the routed stage. It is one now.
