@@ -9,8 +9,13 @@ proc master_name {inst} {
   [$inst getMaster] getName
 }
 
+# Placement repair also drives long nets with the kit's clock inverters (CKINVDC).
 proc repeater {inst} {
-  regexp {^(BUF|INV|HB)} [master_name $inst]
+  regexp {^(BUF|INV|HB|CKINVDC)} [master_name $inst]
+}
+
+proc inverter {inst} {
+  regexp {^(INV|CKINVDC)} [master_name $inst]
 }
 
 proc scan_flop {inst} {
@@ -67,7 +72,7 @@ proc net_source {net} {
     if {![repeater $inst]} {
       return [list pin $driver $inverted]
     }
-    if {[string match INV* [master_name $inst]]} {
+    if {[inverter $inst]} {
       set inverted [expr {!$inverted}]
     }
     set net [[$inst findITerm A] getNet]

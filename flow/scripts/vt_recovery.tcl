@@ -1,11 +1,9 @@
 # threshold-voltage recovery on the extracted routes
 # Cells step up one flavour at a time (_SL to _L, _L to _R), same size and footprint, wherever the paths through them
-# keep 15 ps of setup at the slow corner and 7 ps of hold at the fast corner. Pin slacks are the worst over both
-# corners, so hold at the slow corner is held to 7 ps as well. The setup aim lies 5 ps above the routed repair's,
-# because sign-off read the top's paths into the tiles 9.4 ps worse than this extraction: with the repair's 10 ps
-# the stall path into a tile kept 0.6 ps at sign-off.
+# keep the routed repair's aims: 10 ps of setup at the slow corner and 7 ps of hold at the fast corner. Pin slacks
+# are the worst over both corners, so hold at the slow corner is held to 7 ps as well.
 # Expects the design to be routed and the mode's constraints of the level in MODE_SDC, MISSION_SDC or SHIFT_SDC.
-set ::vt_setup_aim 15.0
+set ::vt_setup_aim 10.0
 set ::vt_hold_aim 7.0
 set ::vt_next {SL L L R}
 
@@ -308,12 +306,38 @@ proc vt_undo_failures {baseline swaps} {
   return $undone
 }
 
+# cells on the paths into and out of the tiles
+# The top holds only its own share of these paths to the aim, and sign-off read that share up to 9.4 ps worse than
+# this extraction: spent down to 10 ps, the stall path into a tile kept 0.6 ps at sign-off. The cells before a
+# tile's inputs and after its outputs therefore keep their flavour, the registers at either end too.
+set ::vt_kept {}
+set vt_tiles [get_cells -quiet -filter "ref_name == mdet_tile" *]
+if {[llength $vt_tiles]} {
+  set vt_to {}
+  set vt_from {}
+  foreach pin [get_pins -of_objects $vt_tiles] {
+    set port [get_property $pin lib_pin_name]
+    if {[regexp {^(clk_core|scan_in|scan_out|scan_en|tile_index)} $port]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend vt_to $pin
+    } else {
+      lappend vt_from $pin
+    }
+  }
+  foreach cell [concat [get_fanin -to $vt_to -flat -only_cells] [get_fanout -from $vt_from -flat -only_cells]] {
+    dict set ::vt_kept [get_full_name $cell] 1
+  }
+  puts "vt recovery: [dict size $::vt_kept] cells on the paths into and out of the tiles keep their flavour"
+}
+
 # candidates of a round: name to {odb instance, master, target}
 proc vt_candidates {rejected} {
   set candidates {}
   foreach cell [get_cells *] {
     set name [get_full_name $cell]
-    if {[dict exists $rejected $name]} {
+    if {[dict exists $rejected $name] || [dict exists $::vt_kept $name]} {
       continue
     }
     set inst [$::vt_block findInst $name]
