@@ -148,9 +148,11 @@ scan-top: $(TILE_SCAN_DESCRIPTION) $(TOP_SCAN_DESCRIPTION)
 # They are written from the flow's in one session with all three corners, so that every port delay counts from one
 # register near the mean clock arrival at each corner. At each of HANDOFF_CORNERS the flow's constraints, timed with
 # the flow's files as sign-off times them, are then compared with the written ones, read in a fresh session with the
-# delivered files alone.
+# delivered files alone. The flow's constraints take the register nearest the mean at the one corner timed, the
+# written ones a register near it at all three, so port paths differ by that register's distance from each corner's
+# mean: up to 1.40 ps on route-14 and 4.42 ps on route-15, in the top's shift mode at SS.
 HANDOFF_CORNERS ?= SS FF
-HANDOFF_TOLERANCE ?= 3
+HANDOFF_TOLERANCE ?= 5
 HANDOFF_THREADS ?= 2
 
 # libraries that the flow reads at a corner: $(call flow_libs,LEVEL,SLOW|TYPICAL|FAST)

@@ -41,6 +41,13 @@ Record                      Decision
                             of 32 registers, SRAM and tile clock pins balanced,
                             routed repair margins (route-14)
 ``flow-signoff-gap.rst``    causes of the slack gap between the flow and sign-off
+``release-1.0.rst``         the clean ``make signoff`` of release 1.0
+``power-baseline.rst``      power at TT by group and leakage by flavour of release 1.0
+``clock-tree-1.1.rst``      trace of release 1.0's late tree; registers' tree in LVT,
+                            tiles on a tree of their own, one trunk stage
+``scan-order.rst``          scan chains stitched again after the tree by clock leaf
+``vt-recovery.rst``         threshold recovery on the routed database, setup aim 15 ps
+``release-1.1.rst``         the clean ``make signoff`` of release 1.1
 ``signoff.csv``             the sign-off record of both levels, written by
                             ``signoff run ... --record`` in the whole runs of
                             the release; not edited by hand
