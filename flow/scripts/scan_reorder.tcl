@@ -468,7 +468,8 @@ proc link_net {flop target limit} {
   set name "scan_link_buffer_[incr ::link_buffers]"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
   [$buffer findITerm A] connect $net
-  set output [odb::dbNet_create $block $name]
+  # the net's name differs from the buffer's, which netlist readers would otherwise take for one object
+  set output [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm Y] connect $output
   $buffer setLocation [[$flop getBBox] xMin] [[$flop getBBox] yMin]
   $buffer setPlacementStatus PLACED
