@@ -245,6 +245,13 @@ $(corner_dir)/%.txt: $$(scan_dir)/mdet_$$(firstword $$(subst _, ,$$*)).v flow/sc
 .PHONY: corner-reports
 corner-reports: $(addprefix $(corner_dir)/,$(addsuffix .txt,$(corner_runs)))
 
+# hold buffers of each routed level by the endpoint class they delay
+.PHONY: hold-report
+hold-report: $(tile_results)/6_final.odb $(top_results)/6_final.odb flow/scripts/hold_report.tcl
+	$(call orfs_run,tile,hold_report.tcl,hold_report,HOLD_REPORT=$(CURDIR)/build/tile/hold_classes.txt)
+	$(call orfs_run,top,hold_report.tcl,hold_report,HOLD_REPORT=$(CURDIR)/build/top/hold_classes.txt)
+	cat build/tile/hold_classes.txt build/top/hold_classes.txt
+
 # power at TT by group, from sign-off's whole runs, and leakage by threshold flavour and group at each corner
 # Nothing here names a stage of the flow as a prerequisite, so that no stage is rebuilt. The leakage sessions run
 # every time, on the routed netlists as they stand, and every missing input fails.
