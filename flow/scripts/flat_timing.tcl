@@ -74,6 +74,23 @@ figure $report setup_tns_ps [format %.1f [total_negative_slack -max]]
 figure $report hold_wns_ps [format %.1f [worst_slack -min]]
 figure $report hold_tns_ps [format %.1f [total_negative_slack -min]]
 
+# paths between registers and paths at the ports
+# The port delays count from the register nearest the mean clock arrival of the session, which here spans the
+# registers of both levels, while the top's sign-off counts them from the top's registers alone. Where the tiles'
+# registers are clocked later than the top's, the port paths read that much worse here, so they are given apart.
+foreach {name from to} [list register [all_registers -clock_pins] [all_registers -data_pins] \
+    input [all_inputs] {} output {} [all_outputs]] {
+  set options [list -path_delay max -group_path_count 1 -sort_by_slack]
+  if {[llength $from]} {
+    lappend options -from $from
+  }
+  if {[llength $to]} {
+    lappend options -to $to
+  }
+  set path [lindex [find_timing_paths {*}$options] 0]
+  figure $report ${name}_setup_ps [expr {$path eq "" ? "untimed" : [format %.1f [get_property $path slack]]}]
+}
+
 # stall and broadcast paths into the tiles
 set stall_pins [get_pins -hierarchical */stall -filter "direction == input"]
 set broadcast_pins [get_pins -hierarchical {*/bc_data[*] */bc_valid} -filter "direction == input"]
