@@ -79,7 +79,7 @@ figure $report hold_tns_ps [format %.1f [total_negative_slack -min]]
 # registers of both levels, while the top's sign-off counts them from the top's registers alone. Where the tiles'
 # registers are clocked later than the top's, the port paths read that much worse here, so they are given apart.
 foreach {name from to} [list register [all_registers -clock_pins] [all_registers -data_pins] \
-    input [all_inputs] {} output {} [all_outputs]] {
+    input [all_inputs -no_clocks] {} output {} [all_outputs]] {
   set options [list -path_delay max -group_path_count 1 -sort_by_slack]
   if {[llength $from]} {
     lappend options -from $from
