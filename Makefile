@@ -150,7 +150,7 @@ scan-top: $(TILE_SCAN_DESCRIPTION) $(TOP_SCAN_DESCRIPTION)
 # the flow's files as sign-off times them, are then compared with the written ones, read in a fresh session with the
 # delivered files alone. The flow's constraints take the register nearest the mean at the one corner timed, the
 # written ones a register near it at all three, so port paths differ by that register's distance from each corner's
-# mean: up to 1.40 ps on route-14 and 4.42 ps on route-15, in the top's shift mode at SS.
+# mean: up to 1.40 ps on route-14 and 4.81 ps on route-15, in the top's shift mode at FF.
 HANDOFF_CORNERS ?= SS FF
 HANDOFF_TOLERANCE ?= 5
 HANDOFF_THREADS ?= 2

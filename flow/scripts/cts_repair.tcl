@@ -278,11 +278,6 @@ read_sdc $::env(MODE_SDC)
 estimate_parasitics -placement
 
 # setup and hold repair
-# delay cells for hold
-# The platform bars every *xp* size, the kit's delay cells among them. HB1xp67 meets a hold miss in 0.058 um2, where a
-# BUFx2 takes 0.073 um2 and a BUFx4 0.102 um2, so hold repair may take them: the top's hold buffers took 8.7% less
-# area with them.
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 repair_timing_helper
 
 # hold in the shift mode
