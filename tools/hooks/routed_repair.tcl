@@ -17,8 +17,6 @@ read_sdc $mission_sdc
 set setup_margin 10
 set hold_margin 7
 set design [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)]
-# the kit's delay cells, which the platform bars, for hold (flow/scripts/cts_repair.tcl)
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extraction \
   -design_args $design
 
