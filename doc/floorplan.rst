@@ -299,7 +299,11 @@ Signals route on M2 to M7, and M8 and M9 carry the supply alone.
 The routed top gets the same threshold-voltage recovery as the tile (section
 Tile, Clock tree and routing). Its aims hold in the mission mode and in the
 shift mode, and the buffers in front of the SRAM and tile clock pins count as
-part of the clock network.
+part of the clock network. The cells on the paths into and out of the tiles,
+with the registers at either end, keep their flavour: the top holds only its
+own share of those paths to the aims, and sign-off read that share up to
+9.4 ps worse than the flow, so spending it down to 10 ps left the stall path
+into a tile with 0.6 ps at sign-off (``runs/vt-recovery.rst``).
 
 Power grid
 ----------

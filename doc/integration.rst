@@ -224,7 +224,9 @@ setup and 8 ps for hold.
 The insertion delay of a clock is the mean arrival at its registers, midway
 between the early and late arrival, with the 5% derates. The chip's tree
 balances the block's clock pins against the top's insertion delay. Inside the
-top, each tile's clock pin is driven early by the tile's own insertion delay.
+top, the tiles' clock pins hang on a tree of their own from the clock port,
+which leads the top's registers by about the tile's insertion delay
+(Floorplan, power grid and clocking, section Clocking).
 Sign-off measured these (``clock_arrival`` figures of the release run's whole
 runs of both levels, func mode; the shift mode gives the same):
 
@@ -250,10 +252,7 @@ minimum                     156.3       111.1       85.6
 maximum                     183.3       131.2       102.0
 ==========================  ==========  ==========  ==========
 
-After the tree, each tile's clock pin is delayed until its arrival with the
-tile's insertion delay meets the mean arrival at the top's registers
-(Floorplan, power grid and clocking, section Clocking). The arrival of
-``clk_core`` at the sixteen tile clock pins then spreads as below (route-14,
+The arrival of ``clk_core`` at the sixteen tile clock pins spreads as below (route-14,
 top timed with the tile's models and the final SPEF, ``make corner-reports``):
 
 ==============================  ==========  ==========  ==========
@@ -479,9 +478,10 @@ Chains of route-14
 
 The figures below were read from the descriptions that ``make handoff``
 wrote from the routed netlists of route-14 (release 1.0). The order of the
-flip-flops, and with it the lengths of the top segments and the polarities,
-changes with every layout, so patterns must be generated from the description
-delivered with the netlist in use.
+flip-flops changes with every layout, so patterns must be generated from the
+description delivered with the netlist in use. The length of each chain, and
+with it its polarity, is fixed by the flow (``SCAN_LONG_CHAINS``) and is the
+same in releases 1.0 and 1.1.
 
 =====  ==============================================  ===========  ===========  =============
 Level  Chains                                          Shift clock  Flip-flops   Polarity

@@ -47,7 +47,8 @@ Record                      Decision
                             tiles on a tree of their own, one trunk stage
 ``scan-order.rst``          scan chains stitched again after the tree by clock leaf
 ``vt-recovery.rst``         threshold recovery on the routed database, setup aim 15 ps
-``release-1.1.rst``         the clean ``make signoff`` of release 1.1
+``route-15.rst``            first try at release 1.1: the tile signs off, the top fails
+                            on slew at the tiles' output buffers
 ``signoff.csv``             the sign-off record of both levels, written by
                             ``signoff run ... --record`` in the whole runs of
                             the release; not edited by hand

@@ -7,7 +7,7 @@ repair of each level (``flow/scripts/vt_recovery.tcl``, sourced at the end of
 the routed repair hook) now moves cells one flavour up, SLVT to LVT and LVT to
 RVT, at the same size and footprint. Run vt-1 tried it on release 1.0's clock
 tree, and run vt-2 on the clock tree of release 1.1 (``runs/clock-tree-1.1.rst``),
-both with a setup aim of 10 ps. Release 1.1 keeps 15 ps (section Setup aim).
+both with a setup aim of 10 ps (section Setup aim for what followed).
 
 Method
 ------
@@ -146,9 +146,19 @@ broadcast paths fell from +107.0 and +93.3 ps before the stage to +11.4 and
 +17.4 ps, since each level spends its own share down to the aim. Sign-off of
 the top (``--only slack,electrical``) read +0.6 ps of setup at SS on the stall
 path into ``g_tile[7]`` and +4.7 ps on a broadcast path, where the flow read
-10 ps: the gap of ``runs/flow-signoff-gap.rst``. The stage's setup aim is
-therefore 15 ps, 5 ps above the repair's. The release run's figures are in
-``runs/release-1.1.rst``.
+10 ps: the gap of ``runs/flow-signoff-gap.rst``.
+
+A setup aim of 15 ps for every cell was tried next. The tile's paths mostly
+end between 10 and 20 ps after its repair, so the tile's leakage fell by 6.8%
+only, and the block would have missed its aim of 20%. The aim is therefore
+10 ps again, and at the top the cells on the paths into and out of the tiles
+keep their flavour (11,172 cells on route-15, the registers at either end and
+the clock network among them): the top's own share of those paths then stays
+as the repair left it. On route-15 the stage took the tile's leakage at SS
+from 0.235 to 0.168 mW (28.5% less) and the top's from 1.140 to 0.989 mW
+(13.2%, with the SRAMs), and the whole block's to 3.68 mW, 22.5% under
+release 1.0. Flat stall and broadcast setup at SS stayed at +110.6 and
++107.2 ps (``runs/route-15.rst``).
 
 Flat timing of vt-1
 -------------------
