@@ -12,7 +12,15 @@ Unless a table names another run, the figures below come from route-14 and
 from the release run on it, the clean ``make signoff`` of release 1.0
 (``runs/release-1.0.rst``). Each
 table names its run, so that it can be refreshed alone when the layout
-changes.
+changes. The text describes the current flow, whose clock structure changed
+after release 1.0 (Floorplan, power grid and clocking, section Clocking). Its
+first layout, route-15, is not signed off at the top, and its figures are in
+``runs/route-15.rst``: the top's registers are clocked at a mean of 313.2,
+241.6 and 201.6 ps at SS, TT and FF and the tiles' at 327.7, 257.7 and
+218.4 ps; the tile's views give a clock tree path of 127.5 to 158.6, 94.5 to
+119.8 and 76.0 to 99.0 ps at zero slew; the whole block's leakage is 3.68,
+1.02 and 0.88 mW (estimate), and each tile draws 13.17 mW at TT on the
+workload.
 
 Hand-off files
 --------------

@@ -131,7 +131,12 @@ What was not run
 ----------------
 
 The top's whole run ended in ``SIGNOFF FAIL``, so no release-bar run of the
-top was made. The tile's release-bar run (``signoff run ... --release``) was
-made on the tile's recording run of this clone. The power by group
+top was made. The tile's release-bar run (``signoff run ... --release``),
+made on the tile's recording run of this clone, passed::
+
+    SIGNOFF PASS mdet_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+The record that these runs wrote stays in the clone: ``runs/signoff.csv``
+keeps release 1.0's, since the layout of the next commit differs. The power by group
 (``make power-groups``) of route-15 is in ``power-baseline.rst`` beside
 release 1.0's where it was run.
