@@ -9,14 +9,41 @@ pair-metric tile `mdet_tile`, with two metric lanes per tile (`LANES = 2`).
 
 ![Top level as placed: the 4 x 4 tile array with its spine, the west SRAM stack, the LLR SRAMs and the south-east keep-out](doc/images/top_placed.png)
 
-**Release 1.0: both levels signed off, nothing pending.** Release 1.0 is route-14 at
-commit `d1347d5`. One `make signoff` from a clean checkout of that commit,
-with `build/` empty, ends in `SIGNOFF PASS` at both levels (the sign-off
-command's whole runs, recorded in `runs/signoff.csv`), every check of the
-project's own passes, and `signoff/pending` is empty. The record of that run
-is `runs/release-1.0.rst`. The RTL is frozen at commit `e193b6a`.
+**Release 1.0 is the signed-off release; release 1.1 is not yet made.**
+Release 1.0 is route-14 at commit `d1347d5`: both levels end in
+`SIGNOFF PASS` in the clean `make signoff` of that commit
+(`runs/release-1.0.rst`), and it stays buildable from its commit. Release 1.1
+recovers the clock and repair cost that release 1.0 carries, without changing
+the RTL, the outlines, the pins or the keep-out: a shallow top clock tree in
+LVT with the tiles on a tree of their own, the scan chains ordered after the
+tree and a threshold recovery stage on the routed database of each level. Its
+first layout, route-15 (commit `cb012dd`), was built from a clean clone and
+signed off at the tile, but the top fails sign-off's `electrical` check on
+the slew of ten nets that the tiles' output buffers drive
+(`runs/route-15.rst`). The cause, delay cells taken for those buffers, is
+removed at commit `6c55d67`, which has not yet had a whole sign-off run.
+The RTL is frozen at commit `e193b6a`.
 
-## Targets and results
+## Route-15 against release 1.0
+
+The aims of release 1.1 against release 1.0 and route-15 (the runs of
+`runs/route-15.rst`, not signed off at the top):
+
+| Figure | Release 1.0, `d1347d5` | Route-15, `cb012dd` | Aim |
+|---|---|---|---|
+| Top registers, mean clock arrival at SS (flat) | 545.2 ps | 313.2 ps | at most 400 ps |
+| Delay buffers padding tile and SRAM clock pins | 26 | none | none |
+| Skew across both levels, tree's own arrivals, SS / TT / FF | 77.9 / 55.2 / 46.6 ps | 68.8 / 61.8 / 60.0 ps | at most 120 ps |
+| Same spread with the derates, SS | 133.3 ps | 101.6 ps | at most 120 ps |
+| Hold buffers on scan inputs, top / one tile | 2,044 / 820 | 61 / 56 | at least 75% fewer |
+| Hold buffers, whole block, share of cell area | 3.57% (tile 3.22%, top 5.68%) | 1.59% (tile 1.34%, top 3.18%) | at most 2.5% |
+| Leakage of the whole block at SS (estimate) | 4.75 mW | 3.68 mW, 22.5% lower | at least 20% lower |
+| Power at TT on the workload (estimate) | 277.0 mW (tiles 197.2, SRAMs 39.9, top cells 39.9) | 294.0 mW (tiles 210.7, SRAMs 39.9, top cells 43.5): missed | lower |
+| SLVT share, whole block | 12.5% | 6.2% | at most 25% |
+| Stall / broadcast setup, flat, SS | +91.9 / +55.8 ps | +110.6 / +107.2 ps | met |
+| Sign-off | both levels `SIGNOFF PASS` | tile `SIGNOFF PASS`, top fails `electrical` | both pass |
+
+## Targets and results of release 1.0
 
 Figures come from the release run on commit `d1347d5`: the whole sign-off
 runs of the tile and the top (`signoff run ... --record`), flat timing, the
@@ -64,7 +91,9 @@ about 424,000 cells as routed.
 
 ## Stall and broadcast slack
 
-Flat timing of the top and the sixteen tiles, worst slack in ps:
+Flat timing of the top and the sixteen tiles in release 1.0, worst slack in
+ps. Route-15 reads +110.6 ps of stall and +107.2 ps of broadcast setup at SS
+(`runs/route-15.rst`).
 
 | Mode | Path | Check | SS | TT | FF |
 |---|---|---|---|---|---|
@@ -120,14 +149,17 @@ levels' netlists with their RTL, and ends with `N passed, N failed`.
 
 Outside CI, `make signoff` builds both levels with their views and hand-off
 files, runs the whole sign-off of the tile and then of the top with
-`--record`, flat timing, the corner reports and the floorplan, routed, scan,
-latency, four-state, reset and formal checks, and ends with one line per step.
+`--record`, flat timing, the corner reports, the power by group and the
+floorplan, routed, scan, latency, four-state, reset and formal checks, and
+ends with one line per step.
 It goes on past a failed step and fails unless every step passes and both runs
 end in `SIGNOFF PASS`. With `SIGNOFF_RELEASE=1` the whole runs are release runs,
 which compare their figures with the record instead of writing it.
 `make handoff` collects the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
-and stand-alone constraints of each mode for both levels in `build/handoff/`
-(Integration notes).
+and stand-alone constraints of each mode for both levels, with the scan chain
+descriptions, in `build/handoff/` (Integration notes). `make hold-report`
+gives the hold buffers of both levels by endpoint class, and
+`make power-groups` the power at TT and the leakage by group.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the four tools named in `tools/README.rst`, with OpenROAD-flow-scripts in
@@ -137,24 +169,44 @@ files.
 
 ## Open items
 
-`signoff/pending` is empty. What the release leaves open, with its figure and
+`signoff/pending` is empty. What release 1.1 leaves open, with its figure and
 cause:
 
-* The release bars (`signoff run ... --release`) were applied to the tile
-  (`SIGNOFF PASS`, 28 checks passed, on the same tile GDS, byte for byte) but not to the top. A release run compares its figures with the
-  record, so it can only follow the recording run, and the top's recording run
-  ended too late for a second whole run.
-* About a third of the top's hold buffers (2,044 of 6,130) sit on scan inputs,
-  because the chains are stitched along the placement before the tree is
-  built. Ordering each chain by clock-gate copy after the tree is the next
-  step (`runs/clock-structure.rst`).
-* The top's insertion delay rose from 451.5 to 545.2 ps at SS (mean register
-  arrival) between the first run with the copied gates and route-14, with no
-  change to the tree's settings. It is not traced; skew and hold buffers stay
-  within their targets.
-* The DRC deck at the top runs on a sample of windows (358 of 1,786). The SRAMs
-  have typical-only views, so the top's timing, power and static drop are
+* Release 1.1 is not made. The top of route-15 fails sign-off's `electrical`
+  check: ten pins over the slew limit of 0.32 ns at SS (worst 0.42 ns), on
+  the nets that the tiles' `mo_data` output buffers drive, which the repair had
+  made delay cells. The fix (commit `6c55d67`) has had no whole sign-off run,
+  so the recording and release-bar runs of release 1.1 are still to be made.
+  The rest of the top's run passed where it had reported (slack: setup +3.5 /
+  +89.0 / +132.9 ps and hold +28.7 / +16.7 / +7.5 ps at SS / TT / FF, worst
+  over both modes); the tile signs off, also under the release bars.
+* Flat timing counts the port budgets from the register nearest the mean
+  arrival over both levels' registers, while the top's sign-off counts them
+  from the top's own. The tiles' registers are clocked 14.5 ps after the
+  top's at SS on route-15, so the port paths read -16.2 ps there (the top's
+  sign-off reads +3.5 ps); the paths between registers read +10.4 ps.
+* The tiles lead the top's registers through one added stage of the
+  registers' tree, a count set from flat timing of the routed layout. The
+  registers' tree of route-15 came 25 ps earlier at the tree stage than in the
+  run that set the count, so the tiles' registers are 14.5 ps late there.
+  A count chosen on routed figures, or a trim of the tile tree after routing,
+  would be the next step (`runs/clock-tree-1.1.rst`).
+* The threshold recovery keeps the top's cells on the paths into and out of
+  the tiles, since sign-off read the stall path into a tile at +0.6 ps once
+  they were spent. The top's own leakage falls by 13% and the tile's by 28%.
+* Power at TT on the workload rose from 277.0 to 294.0 mW on route-15
+  (estimate). Each tile's clock network draws 3.73 mW against 2.65 mW, since
+  its tree is now built from LVT buffers with a BUFx24 root, and the top's own
+  cells 43.5 mW against 39.9 mW. The tile's insertion delay matters less than
+  the top's, so building the tile's tree from smaller buffers again is the next
+  step.
+* Freed for hold on route-15, the kit's delay cells saved 8.7% of the top's
+  hold-buffer area, but the repair also took them for the tile's output
+  buffers, which failed the top's slew check. They are barred again, since
+  hold repair has no setting that keeps a cell to hold buffers.
+* The delivered constraints count port delays from one register at all three
+  corners, so they differ from the flow's by up to 4.81 ps at a port
+  (tolerance of the hand-off check 5 ps).
+* The DRC deck at the top runs on a sample of windows. The SRAMs have
+  typical-only views, so the top's timing, power and static drop are
   estimates where they rest on them.
-* The flow's extraction reads 7 to 12% more capacitance than sign-off's. The
-  routed repair aims at 10 ps of setup and 7 ps of hold to cover it
-  (`runs/flow-signoff-gap.rst`).
