@@ -27,9 +27,12 @@ groups, tile                tile   GDS        +7.5      0           +8.9       n
 groups, top                 top    GDS        +14.7     0           +8.2       not run   0           8,687
 route-14, tile              tile   GDS        +19.6     0           +9.5       0         0           3,300
 route-14, top               top    GDS        +10.6     0           +8.0       0         0           8,678
+route-15, tile              tile   GDS        +12.8     0           +10.0      not run   0           3,272
+route-15, top               top    GDS        +3.5      0           +7.5       not run   0           8,528
 ==========================  =====  =========  ========  ==========  =========  ========  ==========  ==========
 
-Runs tile-68, groups and route-14 are recorded in ``clock-structure.rst``.
+Runs tile-68, groups and route-14 are recorded in ``clock-structure.rst``, and
+route-15 in ``route-15.rst``, whose top fails sign-off's slew check.
 The current flow is route-14, whose whole
 sign-off runs are those of the release run (``release-1.0.rst``). Routes 2 to 12 of the top
 are in ``top-closure.rst`` and ``top-route.rst`` with their figures. The rows
@@ -52,4 +55,6 @@ groups, tile                +23.0     22,330    71.8%        13.1%  1,064       
 groups, top                 +6.1      61,734    54.6%        13.2%  6,089         499.4 (5.8%)
 route-14, tile              +25.2     22,663    72.1%        12.9%  1,397         106.2 (3.2%)
 route-14, top               +20.6     61,769    54.6%        10.0%  6,130         493.1 (5.7%)
+route-15, tile              +26.8     22,033    71.5%        6.4%   670           43.7 (1.3%)
+route-15, top               +28.7     58,976    54.5%        5.3%   3,513         271.4 (3.2%)
 ==========================  ========  ========  ===========  =====  ============  ================
