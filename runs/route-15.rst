@@ -34,7 +34,7 @@ Steps
     PASS flat-timing (2141 s)
     PASS corner-reports, check-floorplan, check-routed, scan, latency,
          fourstate, resets, formal, hold-report
-    FAIL signoff-top: electrical
+    FAIL signoff-top (5,900 s), SIGNOFF FAIL mdet_top: 27 passed; failed: electrical
 
 The top's flow took 19 min, 15 of them in the threshold recovery of its routed
 database. The hand-off passed after its tolerance was raised from 3 to 5 ps
@@ -121,7 +121,11 @@ Other logic inputs          0               296
 Total                       670 (1.34%)     3,513 (3.18%)
 ==========================  ==============  ==============
 
-The figures of release 1.0 stand in brackets. Over the whole block the hold
+The figures of release 1.0 stand in brackets. Every other check of the top's
+whole run passed: setup +3.5 / +89.0 / +132.9 ps and hold +28.7 / +16.7 /
++7.5 ps at SS / TT / FF (worst over both modes), skew within the top 24.1 ps,
+static drop 2.24%, mutants 100% and 95%, coverage 99.6% and 98.4%, and the
+power at TT on the workload 294.0 mW (estimate; 277.0 in release 1.0). Over the whole block the hold
 buffers take 1.59% of the cell area (3.57%), SLVT is 6.2% of the cells
 (12.5%), and the block has 411,504 cells (424,377). Leakage from the corner
 reports, whole block, is 3.68 / 1.02 / 0.88 mW at SS / TT / FF, against
