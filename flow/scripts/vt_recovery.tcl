@@ -330,6 +330,31 @@ if {[llength $vt_tiles]} {
     dict set ::vt_kept [get_full_name $cell] 1
   }
   puts "vt recovery: [dict size $::vt_kept] cells on the paths into and out of the tiles keep their flavour"
+
+  # cells on the top's port paths
+  # The top's sign-off takes each port budget from one reference register's arrival, and flat timing from the mean
+  # over both levels' registers, which the tiles' registers set. On route-15, recovery spent the path from llr_ready
+  # to the LLR queue's clock gates to 10.2 ps at the top's sign-off, and flat timing read it at -16.2 ps. The cells
+  # after the data inputs and before the outputs therefore keep their flavour too; clocks and scan ports aside.
+  set vt_port_in {}
+  set vt_port_out {}
+  foreach port [get_ports *] {
+    set port_name [get_full_name $port]
+    if {[regexp {^(clk_core|clk_cfg|scan_|test_mode)} $port_name]} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      lappend vt_port_in $port
+    } else {
+      lappend vt_port_out $port
+    }
+  }
+  set vt_kept_before [dict size $::vt_kept]
+  foreach cell [concat [get_fanout -from $vt_port_in -flat -only_cells] [get_fanin -to $vt_port_out -flat -only_cells]] {
+    dict set ::vt_kept [get_full_name $cell] 1
+  }
+  puts "vt recovery: [expr {[dict size $::vt_kept] - $vt_kept_before}] more cells on the top's port paths keep their\
+    flavour ([llength $vt_port_in] inputs, [llength $vt_port_out] outputs)"
 }
 
 # candidates of a round: name to {odb instance, master, target}
