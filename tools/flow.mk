@@ -9,16 +9,21 @@ top_results := build/top/results/asap7/mdet_top/base
 
 # clock tree and repair settings of each level
 # The tree's skew is bounded, because registers on port paths must stay within 5% of the period of the mean
-# arrival, and the tree builder would otherwise spend skew on timing. The tree is built from LVT buffers with a
-# BUFx24 at the root: at the top's tree stage these gave a mean arrival of 344 ps against 470 ps with the buffers
-# that the tree builder picks by itself, which are RVT. At the top, repair puts no buffers against
-# crosstalk on the nets into and over the tiles, which no limit asks for (22,217 buffers at route-1).
+# arrival, and the tree builder would otherwise spend skew on timing. The top's tree is built from LVT buffers with
+# a BUFx24 at the root: at the top's tree stage these gave a mean arrival of 344 ps against 470 ps with the buffers
+# that the tree builder picks by itself, which are RVT. The tile's tree takes the builder's own buffers: with the
+# top's list a tile took 13.17 mW at TT on route-15; trials of this flow gave 12.13 mW with the builder's buffers and
+# 12.40 mW with BUFx12f and smaller LVT ones, for 180 and 147 ps of insertion at SS. The top's trunk stages make up
+# the later tile registers (flow/top/config.mk). At the top, repair puts no buffers
+# against crosstalk on the nets into and over the tiles, which no limit asks for (22,217 buffers at route-1).
 cts_args := CTS_ARGS='-max_skew 30 -root_buf BUFx24_ASAP7_75t_L \
 	-buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}'
-tile_settings := $(cts_args) \
+tile_cts_args := CTS_ARGS='-max_skew 30'
+top_cts_args := $(cts_args)
+tile_settings := $(tile_cts_args) \
 	POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/hooks/routed_repair.tcl \
 	MISSION_SDC=$(CURDIR)/build/tile/mission.sdc
-top_settings := $(cts_args) \
+top_settings := $(top_cts_args) \
 	PRE_RESIZE_TCL=$(CURDIR)/tools/hooks/repair_settings.tcl \
 	PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/hooks/repair_settings.tcl \
 	POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/hooks/routed_repair.tcl
@@ -78,7 +83,7 @@ tile_cts_scripts := $(addprefix flow/scripts/,clock_wires.tcl cts_repair.tcl clo
 # the tree builder's settings, rewritten only when they change, so that a change to them redoes the tree
 build/%/cts_settings.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "$(cts_args)" > $@.new
+	@echo "$($*_cts_args)" > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(tile_results)/4_cts.odb: $(tile_results)/3_place.odb flow/tile/config.mk $(tile_cts_scripts) build/tile/cts_settings.txt
