@@ -54,10 +54,12 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/place_report.tcl
 # The tree is built over the registers and the copies of the clock gates, each gate copied for every group of at
 # most 32 registers as in the tile. The tiles' clock pins then get a tree of their own from the clock port, and the
 # registers' tree takes CLOCK_TRUNK_STAGES buffers at its root, so that the tile pins lead the registers by the
-# tile's insertion delay. The SRAMs' clock pins tap the registers' tree.
+# tile's insertion delay. The SRAMs' clock pins tap the registers' tree. Two stages: with the tile's tree of
+# 180 ps at SS, the tile registers came 14 ps before the top's at the tree stage with two and 38 ps with three, and
+# one stage had left them 9 ps late there (route-15, with a tile tree of 151 ps), which routing made 14.5 ps.
 export PRE_CTS_TCL = $(PROJECT)/flow/scripts/clock_wires.tcl
 export CLOCK_GATE_GROUP = 32
-export CLOCK_TRUNK_STAGES = 1
+export CLOCK_TRUNK_STAGES = 2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/scripts/cts_repair.tcl
 export MODE_SDC = $(PROJECT)/build/top/flow.sdc
