@@ -13,8 +13,10 @@ set mission_sdc [expr {[info exists ::env(MISSION_SDC)] ? $::env(MISSION_SDC) : 
 read_sdc $mission_sdc
 
 # Against sign-off, this extraction and timer read setup up to 9.4 ps and hold up to 6.0 ps better on some paths of
-# route-13 (runs/flow-signoff-gap.rst), so repair aims past both.
-set setup_margin 10
+# route-13 (runs/flow-signoff-gap.rst), so repair aims past both. At the top of route-16 sign-off read setup up to
+# 15.3 ps worse than the flow, on paths into a tile and into clock gates' enables, so the top sets a larger setup
+# aim in ROUTED_SETUP_MARGIN. The threshold recovery keeps the same aims.
+set setup_margin [expr {[info exists ::env(ROUTED_SETUP_MARGIN)] ? $::env(ROUTED_SETUP_MARGIN) : 10}]
 set hold_margin 7
 set design [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)]
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extraction \
