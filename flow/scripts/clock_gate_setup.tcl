@@ -4,9 +4,13 @@
 # that comes from a port has the least time of any path. Where such an enable still misses setup once the routes are
 # extracted, the gate takes the same size in the low-Vt flavour that the logic uses (_SL). Both flavours have the
 # same footprint and pins, so no wire changes; the shorter setup time gains about 8 ps at the slow corner.
+# A gate is changed where its enable has less than the routed repair's setup aim (ROUTED_SETUP_MARGIN, else 0):
+# at the top of route-16 the flow read +10.1 ps on the enable of the LLR buffer's count gate, and sign-off -5.3 ps.
 # Expects the mode's constraints and extracted parasitics to be loaded.
+set clock_gate_aim [expr {[info exists ::env(ROUTED_SETUP_MARGIN)] ? $::env(ROUTED_SETUP_MARGIN) : 0}]
 set clock_gate_swaps {}
-foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+foreach path_end [find_timing_paths -path_delay max -slack_max $clock_gate_aim -group_path_count 1000 \
+    -endpoint_path_count 1] {
   set pin [get_property $path_end endpoint]
   set cell [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]

@@ -1,9 +1,10 @@
 # threshold-voltage recovery on the extracted routes
 # Cells step up one flavour at a time (_SL to _L, _L to _R), same size and footprint, wherever the paths through them
-# keep the routed repair's aims: 10 ps of setup at the slow corner and 7 ps of hold at the fast corner. Pin slacks
+# keep the routed repair's aims: 10 ps of setup at the slow corner (ROUTED_SETUP_MARGIN where a level sets it) and 7 ps
+# of hold at the fast corner. Pin slacks
 # are the worst over both corners, so hold at the slow corner is held to 7 ps as well.
 # Expects the design to be routed and the mode's constraints of the level in MODE_SDC, MISSION_SDC or SHIFT_SDC.
-set ::vt_setup_aim 10.0
+set ::vt_setup_aim [expr {[info exists ::env(ROUTED_SETUP_MARGIN)] ? double($::env(ROUTED_SETUP_MARGIN)) : 10.0}]
 set ::vt_hold_aim 7.0
 set ::vt_next {SL L L R}
 

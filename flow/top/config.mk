@@ -63,6 +63,10 @@ export CLOCK_TRUNK_STAGES = 2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/scripts/cts_repair.tcl
 export MODE_SDC = $(PROJECT)/build/top/flow.sdc
+# setup aim of the routed repair, the clock gates' enables and the threshold recovery, in ps
+# Sign-off read setup up to 15.3 ps worse than the flow at the top of route-16 (a tile input from a top register,
+# a clock gate's enable, broadcast registers), where the flow aimed at 10 ps; the tile keeps 10 ps.
+export ROUTED_SETUP_MARGIN = 20
 export SHIFT_SDC = $(PROJECT)/flow/constraints/mdet_top_shift.sdc
 export CLOCK_TREE_REPORT = $(PROJECT)/build/top/clock_tree.txt
 export TILE_CLOCK_REPORT = $(PROJECT)/build/tile/clock_tree_routed.txt
