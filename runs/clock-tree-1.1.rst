@@ -89,6 +89,46 @@ was dropped. With the LVT buffers the east band's registers came 37 ps after
 the west band's in one run, because the added stages had been placed beside
 their loads rather than the root; they now stand beside the root.
 
+Tile tree and stage count after route-15
+----------------------------------------
+
+Route-15 built the tile's tree from the top's list of LVT buffers with a
+``BUFx24`` root. Its clock network took 3.73 mW of the tile's 13.17 mW at TT,
+against 2.65 of 12.33 mW in release 1.0, which put the block's power over
+release 1.0's (294.0 against 277.0 mW). Two trees were tried on the tile in
+clones of commit ``b162a29`` with the tile's tree settings changed (tile
+routed to GDS, power by ``signoff run ... --only power``):
+
+=================================  ===========  ===========  ==========  =========
+Tile tree                          Insertion    Skew (flow,  Power at    Leakage
+                                   at SS (ps)   SS, ps)      TT (mW)     at SS
+                                                                         (mW)
+=================================  ===========  ===========  ==========  =========
+builder's own buffers              179.5        46.5         12.13       0.144
+LVT ``BUFx4`` to ``BUFx12f``,      146.7        40.1         12.40       0.158
+``BUFx12f`` root
+=================================  ===========  ===========  ==========  =========
+
+The flow's skew here is that of ``clock_tree_routed.txt``, with the derates.
+The builder's own buffers were taken (commit ``036110a``). Their tree is 29 ps
+deeper, so the top's registers must hang later by as much. The top was run to
+its tree stage with two and with three stages at the registers' root, on the
+tile of the first row:
+
+=================================  ===========  ===========  ===========
+Tree stage of the top (SS, ps)     Route-15     Two stages   Three stages
+=================================  ===========  ===========  ===========
+Top registers, mean                333.3        385.3        409.4
+Tile pins, mean                    191.1        191.5        191.5
+Tile registers (pins + insertion)  342.2        371.0        371.0
+Tile registers against the top     8.9 late     14.3 early   38.4 early
+=================================  ===========  ===========  ===========
+
+Routing moved route-15's balance by 5.6 ps (8.9 ps late at the tree stage,
+14.5 ps late in flat timing), so two stages were taken (commit
+``e3f708a``). Flat timing of route-16 gives the tile's registers 4.4 ps
+before the top's at SS (``route-16.rst``).
+
 What was not checked
 --------------------
 

@@ -160,6 +160,26 @@ from 0.235 to 0.168 mW (28.5% less) and the top's from 1.140 to 0.989 mW
 release 1.0. Flat stall and broadcast setup at SS stayed at +110.6 and
 +107.2 ps (``runs/route-15.rst``).
 
+Port paths at the top
+---------------------
+
+Flat timing of route-15 read -16.2 ps of setup at SS on the paths from
+``llr_ready`` into the LLR buffer's clock gates, where the top's sign-off read
++10.2 ps: the stage had spent them to its aim, and flat timing counts the port
+budgets from the register nearest the mean arrival over both levels'
+registers, which the tiles' registers set, rather than from the top's own. At
+the top the cells after the data inputs and before the outputs (clocks and
+scan ports aside) now keep their flavour as well (commit ``5582ae7``): 2,529
+more cells on route-16, beside the 11,736 on the paths into and out of the
+tiles. On route-16 the stage took the tile's leakage at SS from 0.245 to
+0.144 mW (41.2% less, with the tile's tree from the builder's own buffers)
+and the top's from 1.260 to 1.030 mW (18.3%, with the SRAMs), as the flow's log gives
+them (``route-16.rst``). Route-16's top then missed sign-off's setup by
+5.3 ps, so the top's aim is now 20 ps, the routed repair's aim there
+(``ROUTED_SETUP_MARGIN``, commit ``ddb2558``). On route-17 the stage took the
+top's leakage at SS from 1.26 to 1.05 mW (16.7% less, with the SRAMs), and
+the whole block's to 3.39 mW, 28.7% under release 1.0 (``route-17.rst``).
+
 Flat timing of vt-1
 -------------------
 
