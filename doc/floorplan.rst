@@ -124,14 +124,14 @@ alone. At SS the LVT cell is about 22% slower than its SLVT twin and leaks
 The insertion delay is the mean arrival of ``clk_core`` at the registers, with
 the derates of the constraints, midway between early and late. The routed build
 writes it to ``build/tile/clock_tree_routed.txt``, and the top's flow takes it
-from there to delay each tile's clock pin.
+from there to report the tile pins' aim. In release 1.1 (route-17):
 
 ======================  ============  ============
 Routed clock tree       Slow (SS)     Fast (FF)
 ======================  ============  ============
-Insertion delay (ps)    179.4         98.9
-Earliest register (ps)  157.4         85.3
-Latest register (ps)    203.1         111.8
+Insertion delay (ps)    179.5         99.0
+Earliest register (ps)  156.6         85.1
+Latest register (ps)    203.1         112.1
 ======================  ============  ============
 
 The earliest and latest arrivals carry the 5% derates, early and late, so
@@ -145,7 +145,7 @@ first-metal shapes.
 .. figure:: images/tile_routed.png
    :width: 60%
 
-   The routed tile (route-14): the clock tree and the supply straps on M4 to
+   The routed tile (route-17, release 1.1): the clock tree and the supply straps on M4 to
    M6, with the signal wires and cells hidden. The clock enters at the arrow
    on the south edge.
 
@@ -303,7 +303,12 @@ part of the clock network. The cells on the paths into and out of the tiles,
 with the registers at either end, keep their flavour: the top holds only its
 own share of those paths to the aims, and sign-off read that share up to
 9.4 ps worse than the flow, so spending it down to 10 ps left the stall path
-into a tile with 0.6 ps at sign-off (``runs/vt-recovery.rst``).
+into a tile with 0.6 ps at sign-off (``runs/vt-recovery.rst``). The cells
+after the top's data inputs and before its outputs keep their flavour too,
+because flat timing counts the port budgets from the mean over both levels'
+registers. At the top the routed repair, the clock gates' enables and the
+recovery aim at 20 ps of setup (``ROUTED_SETUP_MARGIN``), since sign-off read
+the top of route-16 up to 15.3 ps worse than the flow; the tile keeps 10 ps.
 
 Power grid
 ----------
@@ -400,20 +405,23 @@ widens the spread of arrivals. The trees are therefore built as follows:
   its registers through at most one buffer.
 * The registers' tree. The tree builder balances the copies and the ungated
   registers of a level from its clock pin, with wires estimated as M5, where
-  the tree is routed. It builds the tree from the LVT buffers ``BUFx4``,
-  ``BUFx6f``, ``BUFx8``, ``BUFx12f``, ``BUFx16f`` and ``BUFx24``, with a
-  ``BUFx24`` at the root. Registers under different gates then share the trunk
+  the tree is routed. At the top it builds the tree from the LVT buffers
+  ``BUFx4``, ``BUFx6f``, ``BUFx8``, ``BUFx12f``, ``BUFx16f`` and ``BUFx24``,
+  with a ``BUFx24`` at the root; in the tile it picks its own buffers, which
+  cost less power for a deeper tree (180 ps at SS against 151 ps with the
+  top's list, 12.13 mW a tile at TT against 13.17 mW, ``runs/clock-tree-1.1.rst``).
+  Registers under different gates then share the trunk
   down to its last one or two levels, and the removal of clock reconvergence
-  pessimism takes the shared part out of their checks. At the top, one
-  ``BUFx24`` stage is added beside the root once the tree stands
+  pessimism takes the shared part out of their checks. At the top, two
+  ``BUFx24`` stages are added beside the root once the tree stands
   (``CLOCK_TRUNK_STAGES``), so that every gate copy hangs later by that much.
 * Tile clock pins at the top. These pins are taken off the clock before the
   tree is built and get a tree of their own from the clock port's net: a
   ``BUFx24`` beside the registers' root, a ``BUFx24`` for each column in the
   middle of the spine, and a ``BUFx16f`` for each pin at the spine's edge under
   its tile. The wires to the outer rows cross the inner tiles on M7. The tile
-  pins thus tap the clock upstream of the registers' tree, and the added stage
-  of that tree sets their lead to the tile's insertion delay. No pin gets delay
+  pins thus tap the clock upstream of the registers' tree, and the added stages
+  of that tree set their lead to the tile's insertion delay. No pin gets delay
   buffers.
 * SRAM clock pins at the top. These too are taken off before the tree. Each
   then taps the net of the registers' tree whose arrival, through a ``BUFx8``
@@ -424,13 +432,18 @@ widens the spread of arrivals. The trees are therefore built as follows:
   its registers comes within 10 ps of that of the ``clk_core`` registers that
   exchange data with them (102 registers) at SS.
 
-The count of added stages is set from flat timing of the routed layout. The
+The count of added stages is checked in flat timing of the routed layout. The
 estimates before routing price the wires to the outer tiles as if they went
 round the inner ones: they gave the tile pins 195 to 245 ps at SS, where
 the routed layout has 162 to 187 ps, so an aim computed on them would have
-added three stages. With one stage the tile registers are clocked 5.8 ps
-before the top's at SS, and with two 27.8 ps before
-(``runs/clock-tree-1.1.rst``). Flat timing checks the result at SS, TT and FF.
+added three stages. The balance between the levels at the tree stage is a
+better guide: routing moved it by 5.6 ps on route-15. With the tile's tree
+from the builder's own buffers (180 ps at SS), two stages put the tile
+registers 14.3 ps before the top's at the tree stage and three 38.4 ps, so
+two are taken; flat timing of release 1.1 (route-17) gives the tile
+registers at 354.5 ps and the top's at 358.9 ps at SS
+(``runs/clock-tree-1.1.rst``, ``runs/route-17.rst``). Flat timing checks
+the result at SS, TT and FF.
 
 In release 1.0 the tree builder balanced the tile clock pins, with the tile's
 insertion delay from its timing view (179.4 ps at SS), against the registers.

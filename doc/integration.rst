@@ -8,19 +8,13 @@ over with it, because the top's timing models the tiles by the tile's views and
 its parasitics stop at the tile pins. Every instance ``g_tile[i].u_tile``
 takes the same netlist, views and parasitics.
 
-Unless a table names another run, the figures below come from route-14 and
-from the release run on it, the clean ``make signoff`` of release 1.0
-(``runs/release-1.0.rst``). Each
-table names its run, so that it can be refreshed alone when the layout
-changes. The text describes the current flow, whose clock structure changed
-after release 1.0 (Floorplan, power grid and clocking, section Clocking). Its
-first layout, route-15, is not signed off at the top, and its figures are in
-``runs/route-15.rst``: the top's registers are clocked at a mean of 313.2,
-241.6 and 201.6 ps at SS, TT and FF and the tiles' at 327.7, 257.7 and
-218.4 ps; the tile's views give a clock tree path of 127.5 to 158.6, 94.5 to
-119.8 and 76.0 to 99.0 ps at zero slew; the whole block's leakage is 3.68,
-1.02 and 0.88 mW (estimate), and each tile draws 13.17 mW at TT on the
-workload.
+The figures below come from the clean builds of release 1.0 (route-14,
+``runs/release-1.0.rst``) and release 1.1 (route-17, ``runs/route-17.rst``);
+each table names its run or release, so that it can be refreshed alone when
+the layout changes. Where a table gives one release only, it is release 1.0's
+and the text says whether release 1.1 changed it. The text describes the
+current flow, whose clock structure changed after release 1.0 (Floorplan,
+power grid and clocking, section Clocking).
 
 Hand-off files
 --------------
@@ -106,7 +100,7 @@ session that reads only the delivered netlist, SPEF and views. It compares the
 worst setup and hold slack, the worst from the inputs and to the outputs, and
 the setup and hold slack at every port. It fails when the delivered
 constraints give a warning or when a figure differs by more than
-``HANDOFF_TOLERANCE`` (3 ps). Both sessions use the SPEF of the final
+``HANDOFF_TOLERANCE`` (5 ps). Both sessions use the SPEF of the final
 database, so their slack differs from sign-off's, which extracts the layout
 again.
 
@@ -235,78 +229,98 @@ balances the block's clock pins against the top's insertion delay. Inside the
 top, the tiles' clock pins hang on a tree of their own from the clock port,
 which leads the top's registers by about the tile's insertion delay
 (Floorplan, power grid and clocking, section Clocking).
-Sign-off measured these (``clock_arrival`` figures of the release run's whole
-runs of both levels, func mode; the shift mode gives the same):
+Sign-off measured these (``clock_arrival`` figures of the whole runs of both
+levels in each release's clean build, func mode; the shift mode gives the
+same), release 1.0 / release 1.1:
 
-==========================  ==========  ==========  ==========
-Insertion delay (ps)        SS          TT          FF
-==========================  ==========  ==========  ==========
-top, ``clk_core``           546.6       398.4       312.5
-top, ``clk_cfg``            597.7       416.7       313.0
-tile, ``clk_core``          178.6       127.4       98.8
-==========================  ==========  ==========  ==========
+==========================  ===============  ===============  ===============
+Insertion delay (ps)        SS               TT               FF
+==========================  ===============  ===============  ===============
+top, ``clk_core``           546.6 / 362.1    398.4 / 279.4    312.5 / 232.9
+top, ``clk_cfg``            597.7 / 389.8    416.7 / 273.8    313.0 / 207.7
+tile, ``clk_core``          178.6 / 178.3    127.4 / 127.2    98.8 / 98.7
+==========================  ===============  ===============  ===============
 
 The comments of the delivered constraints give the same arrivals as computed
 with the delivered SPEF, which at the top are 8 to 15 ps lower, because
 sign-off extracts the layout again.
 
 The tile's timing models give its insertion delay at its clock pin as a table
-over the input slew. At zero slew (route-14 views):
+over the input slew. At zero slew, rising edge (route-14 views of release 1.0,
+route-17 views of release 1.1, ``build/tile/views``):
 
-==========================  ==========  ==========  ==========
-Tile clock tree path (ps)   SS          TT          FF
-==========================  ==========  ==========  ==========
-minimum                     156.3       111.1       85.6
-maximum                     183.3       131.2       102.0
-==========================  ==========  ==========  ==========
+==========================  ===================  ===================  ===================
+Tile clock tree path (ps)   SS (1.0 / 1.1)       TT (1.0 / 1.1)       FF (1.0 / 1.1)
+==========================  ===================  ===================  ===================
+minimum                     156.3 / 155.5        111.1 / 110.4        85.6 / 85.3
+maximum                     183.3 / 183.3        131.2 / 131.1        102.0 / 102.3
+==========================  ===================  ===================  ===================
 
-The arrival of ``clk_core`` at the sixteen tile clock pins spreads as below (route-14,
-top timed with the tile's models and the final SPEF, ``make corner-reports``):
+The arrival of ``clk_core`` at the sixteen tile clock pins spreads as below
+(top timed with the tile's models and the final SPEF, ``make corner-reports``),
+release 1.0 (route-14) / release 1.1 (route-17). In release 1.1 the pins hang
+on their own tree from the clock port and lead the top's registers:
 
-==============================  ==========  ==========  ==========
-Tile clock pins (ps)            SS          TT          FF
-==============================  ==========  ==========  ==========
-earliest, tree's own            351.9       257.4       202.8
-latest, tree's own              403.5       296.6       233.7
-spread, tree's own              51.6        39.2        30.9
-earliest with early derate      334.4       244.5       192.6
-latest with late derate         423.7       311.4       245.4
-==============================  ==========  ==========  ==========
+==============================  ===============  ===============  ===============
+Tile clock pins (ps)            SS               TT               FF
+==============================  ===============  ===============  ===============
+earliest, tree's own            351.9 / 161.2    257.4 / 129.7    202.8 / 111.7
+latest, tree's own              403.5 / 191.2    296.6 / 157.1    233.7 / 137.5
+spread, tree's own              51.6 / 30.0      39.2 / 27.4      30.9 / 25.8
+earliest with early derate      334.4 / 153.2    244.5 / 123.2    192.6 / 106.1
+latest with late derate         423.7 / 200.8    311.4 / 164.9    245.4 / 144.4
+==============================  ===============  ===============  ===============
 
 The registers of both levels then arrive within the skew below, measured flat
 across the top and the sixteen tiles as the tree's own arrivals at every
 register and SRAM clock pin (``make flat-timing``, route-14, func mode; the
 shift mode gives the same arrivals):
 
-==============================  ==========  ==========  ==========
-Clock arrival (ps)              SS          TT          FF
-==============================  ==========  ==========  ==========
-top registers, mean             545.2       396.5       310.2
-tile registers, mean            561.4       406.6       317.3
-SRAM clock pins, mean           553.9       402.6       314.6
-skew over all                   77.9        55.2        46.6
-spread with the derates         133.3       95.6        78.1
-==============================  ==========  ==========  ==========
+=================================  ==========  ==========  ==========
+Clock arrival (ps), release 1.0    SS          TT          FF
+=================================  ==========  ==========  ==========
+top registers, mean                545.2       396.5       310.2
+tile registers, mean               561.4       406.6       317.3
+SRAM clock pins, mean              553.9       402.6       314.6
+skew over all                      77.9        55.2        46.6
+spread with the derates            133.3       95.6        78.1
+=================================  ==========  ==========  ==========
+
+In release 1.1 (route-17, ``runs/route-17.rst``) the tiles' clock pins tap a
+tree of their own, and the registers of both levels arrive as below:
+
+=================================  ==========  ==========  ==========
+Clock arrival (ps), release 1.1    SS          TT          FF
+=================================  ==========  ==========  ==========
+top registers, mean                358.9       276.4       230.0
+tile registers, mean               354.5       271.5       224.1
+SRAM clock pins, mean              367.9       284.2       237.0
+``clk_cfg`` registers              385.5 to    270.6 to    205.1 to
+                                   396.4       278.3       211.1
+skew over all                      69.3        57.9        50.3
+spread with the derates            104.8       85.0        72.7
+=================================  ==========  ==========  ==========
 
 Stall and broadcast
 -------------------
 
 The stall and the broadcast word reach every tile's pipeline enables and input
-registers in one cycle. Flat timing of route-14 across the top and the sixteen
-tiles gives their worst slack in ps (``make flat-timing``):
+registers in one cycle. Flat timing across the top and the sixteen tiles
+gives their worst slack in ps (``make flat-timing``), release 1.0 (route-14)
+/ release 1.1 (route-17):
 
-=====  ==========  ==========  ==========  ==========  ==========
-Mode   Path        Check       SS          TT          FF
-=====  ==========  ==========  ==========  ==========  ==========
-func   stall       setup       +91.9       +259.4      +355.1
-func   stall       hold        +181.5      +125.4      +88.8
-func   broadcast   setup       +55.8       +266.4      +380.6
-func   broadcast   hold        +115.7      +71.7       +42.2
-shift  stall       setup       +9,351.1    +9,518.7    +9,614.3
-shift  stall       hold        +181.5      +125.4      +88.8
-shift  broadcast   setup       +9,315.1    +9,525.6    +9,639.9
-shift  broadcast   hold        +115.7      +71.7       +42.2
-=====  ==========  ==========  ==========  ==========  ==========
+=====  ==========  ==========  ===================  ===================  ===================
+Mode   Path        Check       SS                   TT                   FF
+=====  ==========  ==========  ===================  ===================  ===================
+func   stall       setup       +91.9 / +63.7        +259.4 / +243.6      +355.1 / +342.6
+func   stall       hold        +181.5 / +253.0      +125.4 / +176.8      +88.8 / +133.9
+func   broadcast   setup       +55.8 / +70.7        +266.4 / +275.8      +380.6 / +381.4
+func   broadcast   hold        +115.7 / +135.2      +71.7 / +87.5        +42.2 / +59.3
+shift  stall       setup       +9,351.1 / +9,322.9  +9,518.7 / +9,502.9  +9,614.3 / +9,601.9
+shift  stall       hold        +181.5 / +253.0      +125.4 / +176.8      +88.8 / +133.9
+shift  broadcast   setup       +9,315.1 / +9,330.0  +9,525.6 / +9,535.1  +9,639.9 / +9,640.6
+shift  broadcast   hold        +115.7 / +135.2      +71.7 / +87.5        +42.2 / +59.3
+=====  ==========  ==========  ===================  ===================  ===================
 
 Resets
 ------
@@ -417,27 +431,40 @@ Sign-off computes the power at TT on the sustained workload of the testbench
 the tile's own run and the SRAMs with what their Liberty views give, so the
 SRAMs' share and the total are estimates.
 
-===================================  ============
-Part                                 Power (mW)
-===================================  ============
-16 tiles, 12.33 mW each              197.2
-five SRAMs (estimate)                39.9
-top's own cells                      39.9
-total (estimate)                     277.0
-===================================  ============
+===================================  ============  ============
+Part, power at TT (mW)               Release 1.0   Release 1.1
+===================================  ============  ============
+16 tiles                             197.2         194.1
+one tile                             12.33         12.13
+five SRAMs (estimate)                39.9          39.9
+top's own cells                      39.9          44.8
+total (estimate)                     277.0         278.8
+===================================  ============  ============
 
 Leakage does not depend on the workload. At each corner, from the Liberty
-views of the cells and SRAMs (route-14 netlists, ``make corner-reports``, one
+views of the cells and SRAMs (routed netlists, ``make corner-reports``, one
 corner a session), it is:
 
 ===================================  ==========  ==========  ==========
-Leakage (mW)                         SS          TT          FF
+Leakage (mW), release 1.0            SS          TT          FF
 ===================================  ==========  ==========  ==========
 one tile                             0.226       0.032       0.020
 16 tiles                             3.62        0.51        0.32
 top's own cells and five SRAMs       1.13        0.71        0.69
 (estimate)
 whole block (estimate)               4.75        1.22        1.01
+===================================  ==========  ==========  ==========
+
+Release 1.1 (route-17), after the threshold recovery of both levels:
+
+===================================  ==========  ==========  ==========
+Leakage (mW), release 1.1            SS          TT          FF
+===================================  ==========  ==========  ==========
+one tile                             0.146       0.018       0.011
+16 tiles                             2.34        0.29        0.18
+top's own cells and five SRAMs       1.05        0.70        0.68
+(estimate)
+whole block (estimate)               3.39        0.98        0.85
 ===================================  ==========  ==========  ==========
 
 The SRAMs' leakage is that of their typical view at every corner.
