@@ -46,9 +46,13 @@ Record                      Decision
 ``clock-tree-1.1.rst``      trace of release 1.0's late tree; registers' tree in LVT,
                             tiles on a tree of their own, one trunk stage
 ``scan-order.rst``          scan chains stitched again after the tree by clock leaf
-``vt-recovery.rst``         threshold recovery on the routed database, setup aim 15 ps
+``vt-recovery.rst``         threshold recovery on the routed database at the repair's aims
 ``route-15.rst``            first try at release 1.1: the tile signs off, the top fails
                             on slew at the tiles' output buffers
+``route-16.rst``            second try: the tile's tree from the builder's buffers, two
+                            trunk stages; the top misses setup by 5.3 ps at SS
+``route-17.rst``            release 1.1: setup aim of 20 ps at the top; both levels
+                            signed off, also under the release bars
 ``signoff.csv``             the sign-off record of both levels, written by
                             ``signoff run ... --record`` in the whole runs of
                             the release; not edited by hand

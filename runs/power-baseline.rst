@@ -190,3 +190,31 @@ No test of the clock trace on a changed netlist was made. Sign-off's power leave
 glitch power, because its activity comes from a simulation without cell
 delays. No power was computed at SS or FF, and the clock group of the top's
 sign-off report could not be compared, for want of that report.
+
+Release 1.1 against the baseline
+--------------------------------
+
+``make power-groups`` on release 1.1 (route-17, ``route-17.rst``), power at
+TT on the workload in mW, release 1.0 / release 1.1:
+
+================================  ===============  ===================
+Group                             Tile             Top
+================================  ===============  ===================
+Clock tree buffers and inverters  2.391 / 2.373    8.909 / 13.246
+Clock gates and their copies      0.257 / 0.256    0.839 / 1.203
+Clock delay buffers               0 / 0            0.450 / 0.016
+Registers                         6.250 / 6.181    17.926 / 18.251
+Hold buffers                      0.176 / 0.127    0.807 / 1.005
+Other logic                       3.254 / 3.193    11.016 / 11.120
+SRAMs (estimate)                                   39.864 / 39.863
+Tiles                                              197.234 / 194.092
+Total                             12.327 / 12.131  277.045 / 278.796
+================================  ===============  ===================
+
+The tile gives back 0.20 mW, most of it in its registers and hold buffers,
+with its tree from the tree builder's own buffers as in release 1.0. The top's
+own clock tree takes 4.3 mW more: its LVT buffers with a ``BUFx24`` root and
+two trunk stages bring its registers from 545.2 to 358.9 ps at SS, and the
+tiles' own tree adds a root, a driver per column and one per tile pin. The ten
+clock delay buffers left are the root stages of ``clk_cfg``. The block's
+power is 1.75 mW over release 1.0's.

@@ -29,12 +29,18 @@ route-14, tile              tile   GDS        +19.6     0           +9.5       0
 route-14, top               top    GDS        +10.6     0           +8.0       0         0           8,678
 route-15, tile              tile   GDS        +12.8     0           +10.0      not run   0           3,272
 route-15, top               top    GDS        +3.5      0           +7.5       not run   0           8,528
+route-16, tile              tile   GDS        +14.5     0           +9.6       not run   0           3,253
+route-16, top               top    GDS        -5.3      -14.2       +9.3       not run   0           8,693
+route-17, tile              tile   GDS        +14.5     0           +9.6       not run   0           3,253
+route-17, top               top    GDS        +3.9      0           +10.6      not run   0           8,698
 ==========================  =====  =========  ========  ==========  =========  ========  ==========  ==========
 
 Runs tile-68, groups and route-14 are recorded in ``clock-structure.rst``, and
-route-15 in ``route-15.rst``, whose top fails sign-off's slew check.
-The current flow is route-14, whose whole
-sign-off runs are those of the release run (``release-1.0.rst``). Routes 2 to 12 of the top
+route-15 in ``route-15.rst``, whose top fails sign-off's slew check, and
+route-16 in ``route-16.rst``, whose top misses sign-off's setup by 5.3 ps.
+The current flow is route-17, release 1.1 (``route-17.rst``); release 1.0 is
+route-14, whose whole sign-off runs are those of its release run
+(``release-1.0.rst``). Routes 2 to 12 of the top
 are in ``top-closure.rst`` and ``top-route.rst`` with their figures. The rows
 of run ``groups`` give the flow's own routed slack, because no whole sign-off
 run was made on it.
@@ -57,4 +63,8 @@ route-14, tile              +25.2     22,663    72.1%        12.9%  1,397       
 route-14, top               +20.6     61,769    54.6%        10.0%  6,130         493.1 (5.7%)
 route-15, tile              +26.8     22,033    71.5%        6.4%   670           43.7 (1.3%)
 route-15, top               +28.7     58,976    54.5%        5.3%   3,513         271.4 (3.2%)
+route-16, tile              +26.1     21,972    71.1%        6.7%   598           58.0 (1.8%)
+route-16, top               +23.8     59,703    54.6%        5.3%   4,406         373.6 (4.3%)
+route-17, tile              +26.1     21,972    71.1%        6.7%   598           58.0 (1.8%)
+route-17, top               +27.7     59,799    54.6%        6.0%   4,502         378.6 (4.4%)
 ==========================  ========  ========  ===========  =====  ============  ================

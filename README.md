@@ -9,102 +9,101 @@ pair-metric tile `mdet_tile`, with two metric lanes per tile (`LANES = 2`).
 
 ![Top level as placed: the 4 x 4 tile array with its spine, the west SRAM stack, the LLR SRAMs and the south-east keep-out](doc/images/top_placed.png)
 
-**Release 1.0 is the signed-off release; release 1.1 is not yet made.**
-Release 1.0 is route-14 at commit `d1347d5`: both levels end in
-`SIGNOFF PASS` in the clean `make signoff` of that commit
-(`runs/release-1.0.rst`), and it stays buildable from its commit. Release 1.1
-recovers the clock and repair cost that release 1.0 carries, without changing
-the RTL, the outlines, the pins or the keep-out: a shallow top clock tree in
-LVT with the tiles on a tree of their own, the scan chains ordered after the
-tree and a threshold recovery stage on the routed database of each level. Its
-first layout, route-15 (commit `cb012dd`), was built from a clean clone and
-signed off at the tile, but the top fails sign-off's `electrical` check on
-the slew of ten nets that the tiles' output buffers drive
-(`runs/route-15.rst`). The cause, delay cells taken for those buffers, is
-removed at commit `6c55d67`, which has not yet had a whole sign-off run.
-The RTL is frozen at commit `e193b6a`.
+**Release 1.1 is the signed-off release.** It is route-17 at commit
+`ddb2558`: in a clean clone of that commit both levels end in `SIGNOFF PASS`
+in their recording runs and again in their release-bar runs
+(`signoff run ... --release`), with flat timing, the corner reports and the
+project's own checks passing (`runs/route-17.rst`). Release 1.1 recovers
+the clock and repair cost of release 1.0 without changing the RTL, the
+outlines, the pins or the keep-out: the top's registers on a shallow LVT
+tree, the tiles' clock pins on a tree of their own that leads them by the
+tile's insertion delay, the scan chains ordered after the tree, and a
+threshold recovery stage on the routed database of each level. Release 1.0 is
+route-14 at commit `d1347d5` (`runs/release-1.0.rst`) and stays buildable
+from its commit. The RTL is frozen at commit `e193b6a`.
 
-## Route-15 against release 1.0
+## Release 1.1 against release 1.0
 
-The aims of release 1.1 against release 1.0 and route-15 (the runs of
-`runs/route-15.rst`, not signed off at the top):
-
-| Figure | Release 1.0, `d1347d5` | Route-15, `cb012dd` | Aim |
+| Figure | Release 1.0, `d1347d5` | Release 1.1, `ddb2558` | Aim |
 |---|---|---|---|
-| Top registers, mean clock arrival at SS (flat) | 545.2 ps | 313.2 ps | at most 400 ps |
-| Delay buffers padding tile and SRAM clock pins | 26 | none | none |
-| Skew across both levels, tree's own arrivals, SS / TT / FF | 77.9 / 55.2 / 46.6 ps | 68.8 / 61.8 / 60.0 ps | at most 120 ps |
-| Same spread with the derates, SS | 133.3 ps | 101.6 ps | at most 120 ps |
-| Hold buffers on scan inputs, top / one tile | 2,044 / 820 | 61 / 56 | at least 75% fewer |
-| Hold buffers, whole block, share of cell area | 3.57% (tile 3.22%, top 5.68%) | 1.59% (tile 1.34%, top 3.18%) | at most 2.5% |
-| Leakage of the whole block at SS (estimate) | 4.75 mW | 3.68 mW, 22.5% lower | at least 20% lower |
-| Power at TT on the workload (estimate) | 277.0 mW (tiles 197.2, SRAMs 39.9, top cells 39.9) | 294.0 mW (tiles 210.7, SRAMs 39.9, top cells 43.5): missed | lower |
-| SLVT share, whole block | 12.5% | 6.2% | at most 25% |
-| Stall / broadcast setup, flat, SS | +91.9 / +55.8 ps | +110.6 / +107.2 ps | met |
-| Sign-off | both levels `SIGNOFF PASS` | tile `SIGNOFF PASS`, top fails `electrical` | both pass |
+| Top registers, mean clock arrival at SS (flat) | 545.2 ps | 358.9 ps | at most 400 ps: met |
+| Delay buffers padding tile and SRAM clock pins | 26 | none | none: met |
+| Skew across both levels, tree's own arrivals, SS / TT / FF | 77.9 / 55.2 / 46.6 ps | 69.3 / 57.9 / 50.3 ps | at most 120 ps: met |
+| Same spread with the derates, SS | 133.3 ps | 104.8 ps | at most 120 ps: met |
+| Hold buffers on scan inputs, top / one tile | 2,044 / 820 | 60 / 30 | at least 75% fewer: met |
+| Hold buffers, whole block, share of cell area | 3.57% (tile 3.22%, top 5.68%) | 2.15% (tile 1.78%, top 4.35%) | at most 2.5%: met |
+| Leakage of the whole block at SS (estimate) | 4.75 mW | 3.39 mW, 28.7% lower | at least 20% lower: met |
+| Power at TT on the workload (estimate) | 277.0 mW (tiles 197.2, SRAMs 39.9, top cells 39.9) | 278.8 mW (tiles 194.1, SRAMs 39.9, top cells 44.8) | lower: missed, see Open items |
+| SLVT share, whole block | 12.5% | 6.6% | at most 25% |
+| Stall / broadcast setup, flat, SS | +91.9 / +55.8 ps | +63.7 / +70.7 ps | met |
+| Setup and hold, both levels and flat, SS / TT / FF, both modes | met | met | met |
+| Sign-off | both levels `SIGNOFF PASS` | both levels `SIGNOFF PASS`, also under the release bars | both pass |
 
-## Targets and results of release 1.0
+## Targets and results
 
-Figures come from the release run on commit `d1347d5`: the whole sign-off
-runs of the tile and the top (`signoff run ... --record`), flat timing, the
-corner reports and the project's own checks, all made by one `make signoff`
-from a clean checkout with `build/` empty. The layout is route-14
-(`runs/clock-structure.rst`).
+Figures come from the clean builds of each release: release 1.0 from the
+`make signoff` of commit `d1347d5` (route-14, `runs/release-1.0.rst`),
+release 1.1 from the steps of `make signoff` run on a clean clone of commit
+`ddb2558` with `build/` empty (route-17, `runs/route-17.rst`). Both take the
+whole sign-off runs of the tile and the top (`signoff run ... --record`),
+flat timing, the corner reports and the project's own checks.
 
-| Target | Required | Measured | Check |
-|---|---|---|---|
-| Sustained throughput | 8 cycles per pair | 8.000 cycles per pair on RTL and on the routed top's gate simulation | bench `workload`, sign-off `bench` and `gatesim` |
-| Latency, symbol SRAM read to LLR SRAM write | at most 44 cycles | 36 (two lanes), 44 (one lane) | latency check |
-| Bench runs | all pass | 12 of 12 on RTL and on the synthesized and routed netlists, 15 reset runs, the formal proof of the symbol port under reset | sign-off `bench`, `gatesim`; `make resets`, `make formal` |
-| Mutants caught | 85% overall, 70% control | top 100.0%, 95%; tile 96.7%, 95% | sign-off `mutants` |
-| Line and branch coverage | 90% | top 99.6%, 98.4%; tile 100%, 100% | sign-off `coverage`, also in CI |
-| Control outputs known after reset | no X | none | four-state check |
-| Tile setup, SS / TT / FF | >= 0 | func +19.6 / +130.0 / +173.4 ps; shift +3,777 / +3,844 / +3,877 ps; TNS 0 | sign-off `slack` |
-| Tile hold, SS / TT / FF | >= 0 | +25.2 / +16.6 / +9.5 ps in both modes | sign-off `slack` |
-| Top setup, SS / TT / FF | >= 0 | func +10.6 / +101.1 / +144.9 ps; shift +4,183 / +4,268 / +4,312 ps; TNS 0 | sign-off `slack` |
-| Top hold, SS / TT / FF | >= 0 | +20.6 / +13.0 / +8.0 ps in both modes | sign-off `slack` |
-| Flat timing across both levels, func, SS / TT / FF | >= 0 | setup +7.6 / +81.3 / +140.7 ps; hold +23.6 / +16.0 / +9.8 ps | flat timing |
-| Flat timing across both levels, shift, SS / TT / FF | >= 0 | setup +4,176.0 / +4,265.3 / +4,311.5 ps; hold +26.0 / +16.0 / +9.8 ps | flat timing |
-| Clock skew across top and tiles, SS / TT / FF | 120 ps | 77.9 / 55.2 / 46.6 ps in both modes (tree's own arrivals at every register and SRAM of both levels; with the derates 133.3 / 95.6 / 78.1 ps) | flat timing |
-| Clock skew within a level | within sign-off's clock checks | tile 12.0 ps, top 40.9 ps | sign-off `clocks` |
-| SLVT share | at most 25% | tile 12.9%, top 10.0%, whole block 12.5% | routed check |
-| Hold buffers | under 7% of cell area | tile 3.22%, top 5.68%, whole block 3.57% | routed check |
-| Router DRC | 0 | 0 at both levels | routed check |
-| DRC deck, LVS | no marker beyond a stock block's, clean | 0 judged markers on the windows that the deck draws (358 of 1,786 at the top, 36 of 56 in the tile); connectivity traced to the cells' pins at both levels | sign-off `drc` and `lvs` |
-| Static IR drop | 0.6% tile, 2.4% top | tile 0.39% (2.7 mV), top 2.22% (15.6 mV) `VDD`, 1.53% (10.7 mV) `VSS` | sign-off `ir` |
-| Power at TT, workload | estimate 250 mW in the plan | 277.0 mW: the 16 tiles 197.2 mW (12.33 mW each, from the tile's run), the five SRAMs 39.9 mW from their Liberty views (estimate), the top's own cells 39.9 mW | sign-off `power` |
-| Leakage, whole block, SS / TT / FF | none set | 4.75 / 1.22 / 1.01 mW (estimate: SRAMs from their typical view) | corner reports |
-| Tile utilization | 68% at freeze | 68.3% placed (target 68% within one point), 72.1% routed | floorplan check, sign-off `size` |
-| Die area | tile at most 5,160 um2, top at most 172,535 um2 | tile 4,905.8 um2, top 172,533.9 um2 | sign-off `goals` |
-| Scan chains | shift through every chain | 2 tile and 33 top chains pass on the routed netlists | scan check |
-| Equivalence | layout equal to RTL | synthesized netlists equal to the RTL, routed netlists equal to the synthesized ones with the clock-gate copies, at both levels | `make equiv-tile`, `make equiv-top`, sign-off `equiv` |
-| Channels between tiles | at most 12 um, plain | 10.00 to 10.01 um, no logic | floorplan check |
-| Keep-out, south-east | no cells, no M1-M4 routing | 69.66 x 77.76 um, empty, blockages present | floorplan check |
-| Outline | 1.25 : 1 | top 464.40 x 371.52 um, tile 66.312 x 73.98 um | floorplan |
-| Cells as routed | about 320,000 | 424,377 (16 x 22,663 + 61,769) | routed check |
+| Target | Required | Release 1.0 | Release 1.1 | Check |
+|---|---|---|---|---|
+| Sustained throughput | 8 cycles per pair | 8.000 cycles per pair on RTL and on the routed top's gate simulation | the same | bench `workload`, sign-off `bench` and `gatesim` |
+| Latency, symbol SRAM read to LLR SRAM write | at most 44 cycles | 36 (two lanes), 44 (one lane) | the same | latency check |
+| Bench runs | all pass | 12 of 12 on RTL and on the synthesized and routed netlists, 15 reset runs, the formal proof of the symbol port under reset | the same | sign-off `bench`, `gatesim`; `make resets`, `make formal` |
+| Mutants caught | 85% overall, 70% control | top 100.0%, 95%; tile 96.7%, 95% | top 100.0%, 95%; tile 96.7%, 95% | sign-off `mutants` |
+| Line and branch coverage | 90% | top 99.6%, 98.4%; tile 100%, 100% | top 99.6%, 98.4%; tile 100%, 100% | sign-off `coverage`, also in CI |
+| Control outputs known after reset | no X | none | none | four-state check |
+| Tile setup, SS / TT / FF | >= 0 | func +19.6 / +130.0 / +173.4 ps; shift +3,777 / +3,844 / +3,877 ps; TNS 0 | func +14.5 / +115.0 / +169.6 ps; shift +3,762 / +3,836 / +3,877 ps; TNS 0 | sign-off `slack` |
+| Tile hold, SS / TT / FF | >= 0 | +25.2 / +16.6 / +9.5 ps in both modes | +26.1 / +15.4 / +9.6 ps in both modes | sign-off `slack` |
+| Top setup, SS / TT / FF | >= 0 | func +10.6 / +101.1 / +144.9 ps; shift +4,183 / +4,268 / +4,312 ps; TNS 0 | func +3.9 / +95.4 / +135.7 ps; shift +4,188 / +4,263 / +4,303 ps; TNS 0 | sign-off `slack` |
+| Top hold, SS / TT / FF | >= 0 | +20.6 / +13.0 / +8.0 ps in both modes | +27.7 / +16.7 / +10.6 ps in both modes | sign-off `slack` |
+| Flat timing across both levels, func, SS / TT / FF | >= 0 | setup +7.6 / +81.3 / +140.7 ps; hold +23.6 / +16.0 / +9.8 ps | setup +8.5 / +80.6 / +128.6 ps; hold +26.2 / +15.6 / +10.0 ps | flat timing |
+| Flat timing across both levels, shift, SS / TT / FF | >= 0 | setup +4,176.0 / +4,265.3 / +4,311.5 ps; hold +26.0 / +16.0 / +9.8 ps | setup +4,193.5 / +4,265.5 / +4,306.1 ps; hold +26.2 / +15.6 / +10.0 ps | flat timing |
+| Clock skew across top and tiles, SS / TT / FF | 120 ps | 77.9 / 55.2 / 46.6 ps (with the derates 133.3 / 95.6 / 78.1 ps) | 69.3 / 57.9 / 50.3 ps (with the derates 104.8 / 85.0 / 72.7 ps) | flat timing |
+| Clock skew within a level | within sign-off's clock checks | tile 12.0 ps, top 40.9 ps | tile 12.8 ps, top 26.8 ps | sign-off `clocks` |
+| SLVT share | at most 25% | tile 12.9%, top 10.0%, whole block 12.5% | tile 6.7%, top 6.0%, whole block 6.6% | routed check |
+| Hold buffers | under 7% of cell area | tile 3.22%, top 5.68%, whole block 3.57% | tile 1.78%, top 4.35%, whole block 2.15% | routed check |
+| Router DRC | 0 | 0 at both levels | 0 at both levels | routed check |
+| DRC deck, LVS | no marker beyond a stock block's, clean | 0 judged markers on the windows that the deck draws (358 of 1,786 at the top, 36 of 56 in the tile); connectivity traced to the cells' pins at both levels | 0 judged markers on the same windows (358 of 1,786, 36 of 56); connectivity traced at both levels | sign-off `drc` and `lvs` |
+| Static IR drop | 0.6% tile, 2.4% top | tile 0.39% (2.7 mV), top 2.22% (15.6 mV) `VDD`, 1.53% (10.7 mV) `VSS` | tile 0.38% (2.7 mV), top 2.25% (15.7 mV) `VDD`, 1.49% (10.4 mV) `VSS` | sign-off `ir` |
+| Power at TT, workload | estimate 250 mW in the plan | 277.0 mW: the 16 tiles 197.2 mW (12.33 mW each), the five SRAMs 39.9 mW from their Liberty views (estimate), the top's own cells 39.9 mW | 278.8 mW: the 16 tiles 194.1 mW (12.13 mW each), the SRAMs 39.9 mW (estimate), the top's own cells 44.8 mW | sign-off `power` |
+| Leakage, whole block, SS / TT / FF | none set | 4.75 / 1.22 / 1.01 mW (estimate: SRAMs from their typical view) | 3.39 / 0.98 / 0.85 mW (estimate, as before) | corner reports |
+| Tile utilization | 68% at freeze | 68.3% placed (target 68% within one point), 72.1% routed | 68.3% placed, 71.1% routed | floorplan check, sign-off `size` |
+| Die area | tile at most 5,160 um2, top at most 172,535 um2 | tile 4,905.8 um2, top 172,533.9 um2 | the same | sign-off `goals` |
+| Scan chains | shift through every chain | 2 tile and 33 top chains pass on the routed netlists | the same | scan check |
+| Equivalence | layout equal to RTL | synthesized netlists equal to the RTL, routed netlists equal to the synthesized ones with the clock-gate copies, at both levels | the same | `make equiv-tile`, `make equiv-top`, sign-off `equiv` |
+| Channels between tiles | at most 12 um, plain | 10.00 to 10.01 um, no logic | the same | floorplan check |
+| Keep-out, south-east | no cells, no M1-M4 routing | 69.66 x 77.76 um, empty, blockages present | the same | floorplan check |
+| Outline | 1.25 : 1 | top 464.40 x 371.52 um, tile 66.312 x 73.98 um | the same | floorplan |
+| Cells as routed | about 320,000 | 424,377 (16 x 22,663 + 61,769) | 411,351 (16 x 21,972 + 59,799) | routed check |
 
 The planned size of 320,000 cells assumed 17,500 cells per tile. With two
-lanes the tile places at 21,034 cells and routes at 22,663. One lane would
-bring the placed total near 290,000, but it takes 16 cycles per pair and
-misses the throughput target, so the lane count stays at two and the size is
-about 424,000 cells as routed.
+lanes the tile places at 21,034 cells and routes at 22,663 in release 1.0
+(21,972 in release 1.1). One lane would bring the placed total near 290,000,
+but it takes 16 cycles per pair and misses the throughput target, so the lane
+count stays at two and the size is about 410,000 cells as routed.
 
 ## Stall and broadcast slack
 
-Flat timing of the top and the sixteen tiles in release 1.0, worst slack in
-ps. Route-15 reads +110.6 ps of stall and +107.2 ps of broadcast setup at SS
-(`runs/route-15.rst`).
+Flat timing of the top and the sixteen tiles, worst slack in ps, release 1.0
+and release 1.1 (route-17). The tiles' registers moved from 16.2 ps after the
+top's at SS to 4.4 ps before them, so the stall and the broadcast word, which
+run from the top's registers into the tiles, have less time than in release
+1.0 at SS and TT.
 
 | Mode | Path | Check | SS | TT | FF |
 |---|---|---|---|---|---|
-| func | stall | setup | +91.9 | +259.4 | +355.1 |
-| func | stall | hold | +181.5 | +125.4 | +88.8 |
-| func | broadcast | setup | +55.8 | +266.4 | +380.6 |
-| func | broadcast | hold | +115.7 | +71.7 | +42.2 |
-| shift | stall | setup | +9,351.1 | +9,518.7 | +9,614.3 |
-| shift | stall | hold | +181.5 | +125.4 | +88.8 |
-| shift | broadcast | setup | +9,315.1 | +9,525.6 | +9,639.9 |
-| shift | broadcast | hold | +115.7 | +71.7 | +42.2 |
+| func | stall | setup | +91.9 / +63.7 | +259.4 / +243.6 | +355.1 / +342.6 |
+| func | stall | hold | +181.5 / +253.0 | +125.4 / +176.8 | +88.8 / +133.9 |
+| func | broadcast | setup | +55.8 / +70.7 | +266.4 / +275.8 | +380.6 / +381.4 |
+| func | broadcast | hold | +115.7 / +135.2 | +71.7 / +87.5 | +42.2 / +59.3 |
+| shift | stall | setup | +9,351.1 / +9,322.9 | +9,518.7 / +9,502.9 | +9,614.3 / +9,601.9 |
+| shift | stall | hold | +181.5 / +253.0 | +125.4 / +176.8 | +88.8 / +133.9 |
+| shift | broadcast | setup | +9,315.1 / +9,330.0 | +9,525.6 / +9,535.1 | +9,639.9 / +9,640.6 |
+| shift | broadcast | hold | +115.7 / +135.2 | +71.7 / +87.5 | +42.2 / +59.3 |
 
 ## RTL freeze and outlines
 
@@ -172,41 +171,39 @@ files.
 `signoff/pending` is empty. What release 1.1 leaves open, with its figure and
 cause:
 
-* Release 1.1 is not made. The top of route-15 fails sign-off's `electrical`
-  check: ten pins over the slew limit of 0.32 ns at SS (worst 0.42 ns), on
-  the nets that the tiles' `mo_data` output buffers drive, which the repair had
-  made delay cells. The fix (commit `6c55d67`) has had no whole sign-off run,
-  so the recording and release-bar runs of release 1.1 are still to be made.
-  Every other check of the top's run passed (27; slack: setup +3.5 /
-  +89.0 / +132.9 ps and hold +28.7 / +16.7 / +7.5 ps at SS / TT / FF, worst
-  over both modes); the tile signs off, also under the release bars.
-* Flat timing counts the port budgets from the register nearest the mean
-  arrival over both levels' registers, while the top's sign-off counts them
-  from the top's own. The tiles' registers are clocked 14.5 ps after the
-  top's at SS on route-15, so the port paths read -16.2 ps there (the top's
-  sign-off reads +3.5 ps); the paths between registers read +10.4 ps.
-* The tiles lead the top's registers through one added stage of the
-  registers' tree, a count set from flat timing of the routed layout. The
-  registers' tree of route-15 came 25 ps earlier at the tree stage than in the
-  run that set the count, so the tiles' registers are 14.5 ps late there.
-  A count chosen on routed figures, or a trim of the tile tree after routing,
-  would be the next step (`runs/clock-tree-1.1.rst`).
+* Power at TT on the workload is 278.8 mW against release 1.0's 277.0 mW
+  (estimate), where release 1.1 aimed lower; two attempts were made. With the
+  top's LVT buffers in the tile's tree, route-15 drew 294.0 mW (each tile's
+  clock network 3.73 mW); with the tree builder's own buffers again the tiles
+  draw 12.13 mW each, 3.1 mW less in all than in release 1.0, but the top's
+  own cells draw 44.8 mW against 39.9 mW: the buffers and inverters of its
+  clock tree take 13.2 mW against 8.9 mW, with its LVT tree, `BUFx24` root,
+  two trunk stages and the tiles' own tree (`runs/power-baseline.rst`).
+  The registers' mean arrival at SS, 358.9 ps, leaves 41 ps under the aim of
+  400 ps, which smaller buffers in the top's tree could spend; that is the
+  next step (`runs/route-17.rst`).
+* Sign-off reads the top's setup up to 16 ps worse than the flow: the flow
+  aims at 20 ps at the top and sign-off gives +3.9 ps at SS. Route-16, with
+  the flow aiming at 10 ps, missed by 5.3 ps (`runs/route-16.rst`). The causes
+  measured on route-13 (`runs/flow-signoff-gap.rst`) were not traced again on
+  these paths.
+* Flat timing reads the flow's parasitics, so its setup figures (paths
+  between registers +10.1 ps at SS) may be better than sign-off's extraction
+  would give by up to the gap above. A flat run on sign-off's SPEF was not made.
+* The stall and broadcast setup at SS fell from +91.9 / +55.8 ps (release 1.0)
+  to +63.7 / +70.7 ps: the tiles' registers now come 4.4 ps before the top's,
+  against 16.2 ps after.
+* The count of trunk stages (two) was chosen at the tree stage from a trial
+  with two and three, not from routed figures.
 * The threshold recovery keeps the top's cells on the paths into and out of
-  the tiles, since sign-off read the stall path into a tile at +0.6 ps once
-  they were spent. The top's own leakage falls by 13% and the tile's by 28%.
-* Power at TT on the workload rose from 277.0 to 294.0 mW on route-15
-  (estimate). Each tile's clock network draws 3.73 mW against 2.65 mW, since
-  its tree is now built from LVT buffers with a BUFx24 root, and the top's own
-  cells 43.5 mW against 39.9 mW. The tile's insertion delay matters less than
-  the top's, so building the tile's tree from smaller buffers again is the next
-  step.
-* Freed for hold on route-15, the kit's delay cells saved 8.7% of the top's
-  hold-buffer area, but the repair also took them for the tile's output
-  buffers, which failed the top's slew check. They are barred again, since
-  hold repair has no setting that keeps a cell to hold buffers.
+  the tiles and on its port paths (14,337 cells on route-17), since sign-off
+  and flat timing read those paths worse than the top's flow.
+* The kit's delay cells stay barred from hold repair: freed on route-15, they
+  saved 8.7% of the top's hold-buffer area, but the repair also took them for
+  the tile's output buffers, which failed the top's slew check.
 * The delivered constraints count port delays from one register at all three
-  corners, so they differ from the flow's by up to 4.81 ps at a port
-  (tolerance of the hand-off check 5 ps).
+  corners, so they differ from the flow's at a port: by up to 0.84 ps on
+  route-17 and 4.81 ps on route-15 (tolerance of the hand-off check 5 ps).
 * The DRC deck at the top runs on a sample of windows. The SRAMs have
   typical-only views, so the top's timing, power and static drop are
   estimates where they rest on them.
