@@ -90,9 +90,9 @@ count stays at two and the size is about 410,000 cells as routed.
 
 Flat timing of the top and the sixteen tiles, worst slack in ps, release 1.0
 and release 1.1 (route-17). The tiles' registers moved from 16.2 ps after the
-top's at SS to 4.4 ps before them, so the stall and the broadcast word, which
-run from the top's registers into the tiles, have less time than in release
-1.0 at SS and TT.
+top's at SS to 4.4 ps before them. The stall, which runs from the top's
+column registers into the tiles, has 28.2 ps less setup at SS than in release
+1.0; the broadcast word has 14.9 ps more.
 
 | Mode | Path | Check | SS | TT | FF |
 |---|---|---|---|---|---|
@@ -190,9 +190,9 @@ cause:
 * Flat timing reads the flow's parasitics, so its setup figures (paths
   between registers +10.1 ps at SS) may be better than sign-off's extraction
   would give by up to the gap above. A flat run on sign-off's SPEF was not made.
-* The stall and broadcast setup at SS fell from +91.9 / +55.8 ps (release 1.0)
-  to +63.7 / +70.7 ps: the tiles' registers now come 4.4 ps before the top's,
-  against 16.2 ps after.
+* The stall's setup at SS fell from +91.9 ps (release 1.0) to +63.7 ps: the
+  tiles' registers now come 4.4 ps before the top's, against 16.2 ps after.
+  The broadcast word's rose from +55.8 to +70.7 ps.
 * The count of trunk stages (two) was chosen at the tree stage from a trial
   with two and three, not from routed figures.
 * The threshold recovery keeps the top's cells on the paths into and out of
