@@ -29,8 +29,9 @@ top_settings := $(top_cts_args) \
 	POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/hooks/routed_repair.tcl
 
 # one call of the stock flow: $(call orfs,LEVEL,TARGETS)
-# The copied netlist and SDC are named with -o, or the stock flow would synthesize again.
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The copied netlist and SDC are named with -o, or the stock flow would synthesize again. Its stages are named as
+# goals in order and have no order among them, so they run one at a time even under make -j.
+orfs = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/$(1) \
 	OPENROAD_EXE=$(PNR_EXE) \
@@ -83,8 +84,7 @@ tile_cts_scripts := $(addprefix flow/scripts/,clock_wires.tcl cts_repair.tcl clo
 # the tree builder's settings, rewritten only when they change, so that a change to them redoes the tree
 build/%/cts_settings.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "$($*_cts_args)" > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@new=$@.$$$$; echo "$($*_cts_args)" > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
 
 $(tile_results)/4_cts.odb: $(tile_results)/3_place.odb flow/tile/config.mk $(tile_cts_scripts) build/tile/cts_settings.txt
 	$(call orfs,tile,do-cts)

@@ -8,14 +8,14 @@ TILE_RTL := $(call json_list,designs/mdet_tile.json)
 
 # content stamps
 # A stage depends on the stamp of its inputs, which is rewritten only when their content changes,
-# so that a checkout or a touched file does not redo a stage.
+# so that a checkout or a touched file does not redo a stage. The new stamp is written under the shell's process
+# number, since the steps of make signoff can renew the same stamp at once.
 # $(call stamp,NAME,FILES) is the stamp's path, and its rule is made by $(eval $(call stamp_rule,NAME,FILES)).
 stamp = build/stamps/$(1).sha
 define stamp_rule
 build/stamps/$(1).sha: FORCE
 	@mkdir -p build/stamps
-	@sha256sum $(2) > $$@.new
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+	@new=$$@.$$$$$$$$; sha256sum $(2) > $$$$new; cmp -s $$$$new $$@ && rm $$$$new || mv $$$$new $$@
 endef
 
 .PHONY: FORCE
