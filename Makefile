@@ -300,22 +300,48 @@ signoff-top: final-top
 	$(call signoff_run,mdet_top)
 
 # Sign-off from a clean checkout, outside CI: both levels to GDS with their views, both whole runs and the checks
-# that the command does not make. Every step runs even after a failure, and the target fails if any step did.
+# that the command does not make. The steps run side by side in SIGNOFF_JOBS slots of make, each once the steps
+# whose files it reads have ended. Every step runs even after a failure, and the target fails if any step did.
+# Each tool keeps its own thread count: the router PNR_THREADS, sign-off 4 checks at once, timing sessions 1 to 4.
+SIGNOFF_JOBS ?= 4
 signoff_steps := final-tile views-tile final-top views-top handoff signoff-tile signoff-top flat-timing corner-reports power-groups \
 	check-floorplan check-routed scan latency fourstate resets formal
 signoff_logs := build/signoff/steps
 
-.PHONY: signoff
+# steps that each step waits for
+# Steps that share a generated file wait for the one that writes it first: the hand-off writes the scan netlists and
+# chain descriptions that the corner reports and the scan check read. Flat timing reads sign-off's extraction.
+signoff_after_views-tile := final-tile
+signoff_after_final-top := views-tile
+signoff_after_views-top := final-top
+signoff_after_signoff-tile := views-tile
+signoff_after_signoff-top := final-top signoff-tile
+signoff_after_handoff := views-top
+signoff_after_corner-reports := handoff
+signoff_after_scan := handoff
+signoff_after_check-floorplan := final-top
+signoff_after_check-routed := final-top
+signoff_after_flat-timing := signoff-top
+signoff_after_power-groups := signoff-top
+
+# one step: its log, and a line in the summary with its result, its start and its length in seconds
+$(signoff_logs)/%.done: $$(addprefix $(signoff_logs)/,$$(addsuffix .done,$$(signoff_after_$$*)))
+	@start=$$(date +%s); echo "$*, log in $(signoff_logs)/$*.log"; \
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $* > $(signoff_logs)/$*.log 2>&1; then \
+	  result=PASS; else result=FAIL; fi; \
+	verdict=$$(grep -h '^SIGNOFF ' $(signoff_logs)/$*.log | tail -1 | cut -d: -f1); \
+	echo "$$result $* ($$(( $$(date +%s) - start )) s, from +$$(( start - $$(cat $(signoff_logs)/start) )) s)$${verdict:+, $$verdict}" \
+	  >> $(signoff_logs)/summary.txt; \
+	echo $$result > $@
+
+.PHONY: signoff signoff-steps
+signoff-steps: $(addprefix $(signoff_logs)/,$(addsuffix .done,$(signoff_steps)))
+
 signoff:
-	@mkdir -p $(signoff_logs); rm -f $(signoff_logs)/summary.txt; \
-	for step in $(signoff_steps); do \
-	  start=$$(date +%s); echo "$$step, log in $(signoff_logs)/$$step.log"; \
-	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$step > $(signoff_logs)/$$step.log 2>&1; then \
-	    result=PASS; else result=FAIL; fi; \
-	  verdict=$$(grep -h '^SIGNOFF ' $(signoff_logs)/$$step.log | tail -1 | cut -d: -f1); \
-	  echo "$$result $$step ($$(( $$(date +%s) - start )) s)$${verdict:+, $$verdict}" >> $(signoff_logs)/summary.txt; \
-	done; \
-	cat $(signoff_logs)/summary.txt; \
+	@rm -rf $(signoff_logs); mkdir -p $(signoff_logs); date +%s > $(signoff_logs)/start
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j $(SIGNOFF_JOBS) signoff-steps
+	@echo "all steps in $$(( $$(date +%s) - $$(cat $(signoff_logs)/start) )) s, $(SIGNOFF_JOBS) slots" >> $(signoff_logs)/summary.txt
+	@cat $(signoff_logs)/summary.txt; \
 	! grep -q '^FAIL' $(signoff_logs)/summary.txt
 
 # CI runs the flow of both levels to GDS and holds it to the floorplan, routing, scan and constraint targets.
