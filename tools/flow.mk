@@ -9,15 +9,18 @@ top_results := build/top/results/asap7/mdet_top/base
 
 # clock tree and repair settings of each level
 # The tree's skew is bounded, because registers on port paths must stay within 5% of the period of the mean
-# arrival, and the tree builder would otherwise spend skew on timing. The top's tree is built from LVT buffers with
-# a BUFx24 at the root: at the top's tree stage these gave a mean arrival of 344 ps against 470 ps with the buffers
-# that the tree builder picks by itself, which are RVT. The tile's tree takes the builder's own buffers: with the
+# arrival, and the tree builder would otherwise spend skew on timing. The top's tree is built from LVT buffers of
+# BUFx12f and smaller, which at the top's tree stage gave a mean arrival of 344 ps against 470 ps with the RVT
+# buffers that the tree builder picks by itself. The root buffer named here heads every gated net's tree, one for
+# each of the 391 gate copies of at most 32 registers: as BUFx24 on route-17 they took 9.5 of the tree's 13.25 mW
+# at TT, so it is BUFx6f, and the BUFx24 trunk stages of flow/scripts/cts_repair.tcl drive the clock port's net.
+# The tile's tree takes the builder's own buffers: with the
 # top's list a tile took 13.17 mW at TT on route-15; trials of this flow gave 12.13 mW with the builder's buffers and
 # 12.40 mW with BUFx12f and smaller LVT ones, for 180 and 147 ps of insertion at SS. The top's trunk stages make up
 # the later tile registers (flow/top/config.mk). At the top, repair puts no buffers
 # against crosstalk on the nets into and over the tiles, which no limit asks for (22,217 buffers at route-1).
-cts_args := CTS_ARGS='-max_skew 30 -root_buf BUFx24_ASAP7_75t_L \
-	-buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}'
+cts_args := CTS_ARGS='-max_skew 30 -root_buf BUFx6f_ASAP7_75t_L \
+	-buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}'
 tile_cts_args := CTS_ARGS='-max_skew 30'
 top_cts_args := $(cts_args)
 tile_settings := $(tile_cts_args) \
