@@ -406,8 +406,12 @@ widens the spread of arrivals. The trees are therefore built as follows:
 * The registers' tree. The tree builder balances the copies and the ungated
   registers of a level from its clock pin, with wires estimated as M5, where
   the tree is routed. At the top it builds the tree from the LVT buffers
-  ``BUFx4``, ``BUFx6f``, ``BUFx8``, ``BUFx12f``, ``BUFx16f`` and ``BUFx24``,
-  with a ``BUFx24`` at the root; in the tile it picks its own buffers, which
+  ``BUFx4``, ``BUFx6f``, ``BUFx8`` and ``BUFx12f``, with a ``BUFx6f`` at the
+  root of each net that it builds a tree for. Each gate copy's net is such a
+  root, and with ``BUFx24`` there, as in release 1.1, 396 of the tree's 661
+  buffers were ``BUFx24`` heading groups of at most 32 registers, and took
+  9.5 of its 13.25 mW at TT (route-17). A ``BUFx6f`` drives such a group, and
+  the trunk stages below drive the clock port's net. In the tile it picks its own buffers, which
   cost less power for a deeper tree (180 ps at SS against 151 ps with the
   top's list, 12.13 mW a tile at TT against 13.17 mW, ``runs/clock-tree-1.1.rst``).
   Registers under different gates then share the trunk
