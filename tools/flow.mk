@@ -98,11 +98,12 @@ $(tile_results)/5_1_grt.odb: $(tile_results)/4_cts.odb
 
 # detailed route on M2 to M6, after the rows are filled
 $(tile_results)/5_2_route.odb: $(tile_results)/5_1_grt.odb flow/scripts/fill_rows.tcl tools/hooks/routed_repair.tcl flow/scripts/vt_recovery.tcl \
-		flow/scripts/clock_gate_setup.tcl build/tile/mission.sdc
+		flow/scripts/clock_gate_setup.tcl flow/scripts/extract_routes.tcl build/tile/mission.sdc
 	$(call orfs,tile,do-5_2_route)
 
 # final database, extraction and the routed figures
-$(tile_results)/6_final.odb: $(tile_results)/5_2_route.odb flow/scripts/route_report.tcl flow/scripts/clock_report.tcl
+$(tile_results)/6_final.odb: $(tile_results)/5_2_route.odb flow/scripts/route_report.tcl flow/scripts/clock_report.tcl \
+		flow/scripts/extract_routes.tcl flow/scripts/routed_timing.tcl
 	$(call orfs,tile,do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
 
 # layout for sign-off
@@ -169,11 +170,11 @@ $(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb tools/hooks/repair_settings
 
 # detailed route on M2 to M7
 $(top_results)/5_2_route.odb: $(top_results)/5_1_grt.odb flow/scripts/fill_rows.tcl tools/hooks/routed_repair.tcl flow/scripts/clock_gate_setup.tcl \
-		flow/scripts/vt_recovery.tcl
+		flow/scripts/vt_recovery.tcl flow/scripts/extract_routes.tcl
 	$(call orfs,top,do-5_2_route)
 
 $(top_results)/6_final.odb: $(top_results)/5_2_route.odb flow/scripts/route_report.tcl flow/scripts/clock_report.tcl \
-		flow/scripts/supply_layers_rc.tcl
+		flow/scripts/supply_layers_rc.tcl flow/scripts/extract_routes.tcl flow/scripts/routed_timing.tcl
 	$(call orfs,top,do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
 
 # layout for sign-off, merged with the tile's GDS

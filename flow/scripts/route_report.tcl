@@ -1,23 +1,49 @@
 # the final database, where the script runs on its own after the flow
-# It is loaded as the final report leaves it, with propagated clocks and the SPEF read once, because the mode's SDC
-# takes its port budgets from the clock arrivals at the time it is read.
 if {[ord::get_db_block] eq "NULL"} {
   source $::env(SCRIPTS_DIR)/load.tcl
   load_design 6_final.odb 6_final.sdc
   set_propagated_clock [all_clocks]
-  read_spef $::env(RESULTS_DIR)/6_final.spef
 }
 
-# port budgets against the routed tree
+# the final routes by sign-off's extraction
+source [file join [file dirname [file normalize [info script]]] extract_routes.tcl]
+set spef [extract_routes 6_final_routes]
+
+# port budgets against the routed tree, then the SPEF at each corner
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
+read_routed_parasitics $spef
 
-# extracted parasitics at both corners
-# The final report reads the SPEF once, which leaves hold at the fast corner a few ps off sign-off, so each corner
-# reads it again. This also comes after the SDC, whose loads would otherwise be timed wrongly.
-set spef $::env(RESULTS_DIR)/6_final.spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+# slack at each corner, one corner a session
+# The sessions run side by side, each on one thread, and the report takes their figures. Each one is opened as a pipe
+# for writing, so that its output goes to its own log and closing it waits for its end and fails with it.
+set timing_sessions {}
+set timing_script [file join [file dirname [file normalize [info script]]] routed_timing.tcl]
+foreach corner {slow typical fast} {
+  set result $::env(REPORTS_DIR)/routed_slack_$corner.txt
+  file delete $result
+  set command [list env ROUTED_TIMING_CORNER=$corner ROUTED_TIMING_DEF=$::env(OBJECTS_DIR)/6_final_routes.def \
+    ROUTED_TIMING_SPEF=$spef ROUTED_TIMING_SDC=$::env(MODE_SDC) ROUTED_TIMING_REPORT=$result \
+    openroad -no_init -no_splash -threads 1 -exit $timing_script]
+  dict set timing_sessions $corner [list [open "|$command >& $::env(LOG_DIR)/routed_timing_$corner.log" w] $result]
+}
+set slack {}
+dict for {corner entry} $timing_sessions {
+  lassign $entry session result
+  close $session
+  set figures [open $result]
+  foreach line [split [read $figures] "\n"] {
+    if {[llength $line] == 2} {
+      dict set slack $corner [lindex $line 0] [lindex $line 1]
+    }
+  }
+  close $figures
+  foreach key {setup setup_tns hold func_setup func_setup_tns func_hold} {
+    if {![dict exists $slack $corner $key]} {
+      error "routed timing at the $corner corner gave no $key figure, see $::env(LOG_DIR)/routed_timing_$corner.log"
+    }
+  }
+}
 
 set block [ord::get_db_block]
 
@@ -57,20 +83,6 @@ foreach inst [$block getInsts] {
     set hold_area [expr {$hold_area + $size}]
   }
 }
-
-# slack with the routed tree and extracted wires
-set wns [worst_slack -max -corner slow]
-set tns [total_negative_slack -max -corner slow]
-set hold_slow [worst_slack -min -corner slow]
-set hold_fast [worst_slack -min -corner fast]
-
-# mission paths alone
-set_case_analysis 0 [get_ports scan_en]
-set func_wns [worst_slack -max -corner slow]
-set func_tns [total_negative_slack -max -corner slow]
-set func_hold_slow [worst_slack -min -corner slow]
-set func_hold_fast [worst_slack -min -corner fast]
-unset_case_analysis [get_ports scan_en]
 
 # markers that the detailed router left
 set markers 0
@@ -144,14 +156,17 @@ set summary [list \
   hold_buffers $hold_buffers \
   hold_buffer_area_um2 [format %.1f $hold_area] \
   hold_buffer_area_pct [format %.2f [expr {100.0 * $hold_area / $area}]] \
-  setup_wns_ps [format %.1f $wns] \
-  setup_tns_ps [format %.1f $tns] \
-  hold_slow_ps [format %.1f $hold_slow] \
-  hold_fast_ps [format %.1f $hold_fast] \
-  func_setup_wns_ps [format %.1f $func_wns] \
-  func_setup_tns_ps [format %.1f $func_tns] \
-  func_hold_slow_ps [format %.1f $func_hold_slow] \
-  func_hold_fast_ps [format %.1f $func_hold_fast]]
+  setup_wns_ps [format %.1f [dict get $slack slow setup]] \
+  setup_tns_ps [format %.1f [dict get $slack slow setup_tns]] \
+  hold_slow_ps [format %.1f [dict get $slack slow hold]] \
+  hold_fast_ps [format %.1f [dict get $slack fast hold]] \
+  func_setup_wns_ps [format %.1f [dict get $slack slow func_setup]] \
+  func_setup_tns_ps [format %.1f [dict get $slack slow func_setup_tns]] \
+  func_hold_slow_ps [format %.1f [dict get $slack slow func_hold]] \
+  func_hold_fast_ps [format %.1f [dict get $slack fast func_hold]] \
+  func_setup_typical_ps [format %.1f [dict get $slack typical func_setup]] \
+  func_hold_typical_ps [format %.1f [dict get $slack typical func_hold]] \
+  func_setup_fast_ps [format %.1f [dict get $slack fast func_setup]]]
 
 set report [open $::env(REPORTS_DIR)/routed.txt w]
 dict for {key value} $summary {

@@ -1,12 +1,14 @@
 # threshold-voltage recovery on the extracted routes
-# Cells step up one flavour at a time (_SL to _L, _L to _R), same size and footprint, wherever the paths through them
-# keep the routed repair's aims: 10 ps of setup at the slow corner (ROUTED_SETUP_MARGIN where a level sets it) and 7 ps
-# of hold at the fast corner. Pin slacks
-# are the worst over both corners, so hold at the slow corner is held to 7 ps as well.
+# Paths under the routed repair's aims are first sped up one flavour at a time (R to L, L to SL). Cells then step up
+# one flavour at a time (_SL to _L, _L to _R), same size and footprint, wherever the paths through them keep the aims:
+# 10 ps of setup at the slow corner (ROUTED_SETUP_MARGIN where a level sets it) and 7 ps of hold at the fast corner.
+# Pin slacks are the worst over both corners, so hold at the slow corner is held to 7 ps as well. No swap moves a
+# wire, so the extraction of the stage holds to its end.
 # Expects the design to be routed and the mode's constraints of the level in MODE_SDC, MISSION_SDC or SHIFT_SDC.
 set ::vt_setup_aim [expr {[info exists ::env(ROUTED_SETUP_MARGIN)] ? double($::env(ROUTED_SETUP_MARGIN)) : 10.0}]
 set ::vt_hold_aim 7.0
 set ::vt_next {SL L L R}
+set ::vt_faster {R L L SL}
 
 # The libraries at the slow corner give each step's delay growth at the middle of the tables (95th percentile over
 # the cells) and its leakage, both nearly the same for every cell.
@@ -15,17 +17,18 @@ set ::vt_leakage_ratio {SL 0.157 L 0.146}
 set ::vt_block [ord::get_db_block]
 set ::vt_db [ord::get_db]
 
-# parasitics of the routes, read per corner after the constraints as in the routed report
-set ::vt_spef $::env(OBJECTS_DIR)/vt_recovery.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::vt_spef
+# sign-off's extraction of the routes, read before the constraints for the port budgets and per corner after them
+source [file join [file dirname [file normalize [info script]]] extract_routes.tcl]
+set ::vt_spef [extract_routes vt_recovery]
+read_routed_parasitics $::vt_spef
 
+# A read SDC adds to the constraints in place, so the mission mode's case on scan_en is taken off first. Left on, it
+# hid the scan enable's paths from the tile's check under the mode that leaves scan_en free.
 proc vt_read_mode {sdc} {
   set ::clock_tree_built 1
+  unset_case_analysis [get_ports scan_en]
   read_sdc $sdc
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::vt_spef
-  }
+  read_routed_parasitics $::vt_spef
 }
 
 # Taps, fillers and decaps keep the platform's flavour, as its fill does, and are not counted.
@@ -89,11 +92,14 @@ proc vt_footprint {master} {
 }
 
 set ::vt_checked_pairs {}
-proc vt_target {master} {
-  if {![regexp {^(.+)_(SL|L)$} [$master getName] -> stem flavour]} {
+proc vt_target {master {steps {}}} {
+  if {$steps eq ""} {
+    set steps $::vt_next
+  }
+  if {![regexp {^(.+)_(SL|L|R)$} [$master getName] -> stem flavour] || ![dict exists $steps $flavour]} {
     return NULL
   }
-  set target [$::vt_db findMaster ${stem}_[dict get $::vt_next $flavour]]
+  set target [$::vt_db findMaster ${stem}_[dict get $steps $flavour]]
   if {$target eq "NULL"} {
     return NULL
   }
@@ -308,9 +314,9 @@ proc vt_undo_failures {baseline swaps} {
 }
 
 # cells on the paths into and out of the tiles
-# The top holds only its own share of these paths to the aim, and sign-off read that share up to 9.4 ps worse than
-# this extraction: spent down to 10 ps, the stall path into a tile kept 0.6 ps at sign-off. The cells before a
-# tile's inputs and after its outputs therefore keep their flavour, the registers at either end too.
+# The top holds only its own share of these paths to the aim. Spent down to 10 ps on the router's own extraction,
+# which read that share up to 9.4 ps better than sign-off, the stall path into a tile kept 0.6 ps at sign-off, so
+# the cells before a tile's inputs and after its outputs keep their flavour, the registers at either end too.
 set ::vt_kept {}
 set vt_tiles [get_cells -quiet -filter "ref_name == mdet_tile" *]
 if {[llength $vt_tiles]} {
@@ -397,6 +403,96 @@ if {$vt_second_sdc ne ""} {
   set vt_second_baseline [vt_baseline]
 }
 vt_read_mode $vt_mission_sdc
+
+# paths under the setup aim
+# The routed repair aims on the router's own extraction, so some paths come out under the aim on this one. The cells
+# on the worst path into each such endpoint take the next faster flavour, round by round, and a swap that takes an
+# endpoint under an aim, or further under it, goes back. SLVT is held to a fifth of the cells, so that the
+# specification's quarter keeps room for later changes.
+proc vt_slvt_room {} {
+  set counts [vt_flavour_counts]
+  set cells [tcl::mathop::+ {*}[dict values $counts]]
+  return [expr {int(0.2 * $cells) - [dict get $counts SL]}]
+}
+
+set vt_sped {}
+set vt_sped_rejected {}
+for {set round 1} {$round <= 6} {incr round} {
+  set baseline [vt_baseline]
+  set late [dict get $baseline setup]
+  if {[dict size $late] == 0} {
+    break
+  }
+  set room [vt_slvt_room]
+  set swaps {}
+  dict for {end entry} $late {
+    set path_end [lindex [find_timing_paths -path_delay max -to [lindex $entry 1] -group_path_count 1 \
+      -endpoint_path_count 1] 0]
+    foreach point [get_property $path_end points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} {
+        continue
+      }
+      set name [get_full_name $cell]
+      if {[dict exists $swaps $name] || [dict exists $vt_sped_rejected $name]} {
+        continue
+      }
+      set inst [$::vt_block findInst $name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {![vt_logic_master $master] || [vt_on_clock_network $cell $inst]} {
+        continue
+      }
+      set target [vt_target $master $::vt_faster]
+      if {$target eq "NULL"} {
+        continue
+      }
+      if {[string match *_SL [$target getName]]} {
+        if {$room <= 0} {
+          continue
+        }
+        incr room -1
+      }
+      dict set swaps $name [list $master $target]
+    }
+  }
+  if {[dict size $swaps] == 0} {
+    break
+  }
+  dict for {name masters} $swaps {
+    vt_swap $name [lindex $masters 1]
+  }
+  set undone [vt_undo_failures $baseline $swaps]
+  foreach name $undone {
+    dict set vt_sped_rejected $name 1
+  }
+  set kept 0
+  dict for {name masters} $swaps {
+    if {[lsearch -exact $undone $name] < 0} {
+      if {[dict exists $vt_sped $name]} {
+        lset masters 0 [lindex [dict get $vt_sped $name] 0]
+      }
+      dict set vt_sped $name $masters
+      incr kept
+    }
+  }
+  puts [format "vt recovery: speed-up round %d, %d endpoints under %.1f ps, %d cells faster, %d taken back, setup %.2f ps" \
+    $round [dict size $late] $::vt_setup_aim $kept [llength $undone] [worst_slack -max -corner slow]]
+  if {$kept == 0} {
+    break
+  }
+}
+
+# A faster cell that fails hold in the second mode goes back to its flavour before the stage.
+if {$vt_second_sdc ne "" && [dict size $vt_sped] > 0} {
+  vt_read_mode $vt_second_sdc
+  set undone [vt_undo_failures $vt_second_baseline $vt_sped]
+  puts "vt recovery: [llength $undone] faster cells taken back under [file tail $vt_second_sdc]"
+  vt_read_mode $vt_mission_sdc
+}
+
 set vt_mission_baseline [vt_baseline]
 
 set vt_counts_before [vt_flavour_counts]

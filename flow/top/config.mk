@@ -64,9 +64,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/scripts/cts_repair.tcl
 export MODE_SDC = $(PROJECT)/build/top/flow.sdc
 # setup aim of the routed repair, the clock gates' enables and the threshold recovery, in ps
-# Sign-off read setup up to 15.3 ps worse than the flow at the top of route-16 (a tile input from a top register,
-# a clock gate's enable, broadcast registers), where the flow aimed at 10 ps; the tile keeps 10 ps.
-export ROUTED_SETUP_MARGIN = 20
+# The steps after the routed repair time sign-off's extraction, so the top aims at the tile's 10 ps. It had 20 ps
+# on route-17, when the flow read setup up to 16 ps better than sign-off.
+export ROUTED_SETUP_MARGIN = 10
 export SHIFT_SDC = $(PROJECT)/flow/constraints/mdet_top_shift.sdc
 export CLOCK_TREE_REPORT = $(PROJECT)/build/top/clock_tree.txt
 export TILE_CLOCK_REPORT = $(PROJECT)/build/tile/clock_tree_routed.txt

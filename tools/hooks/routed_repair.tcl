@@ -6,24 +6,30 @@
 set ::clock_tree_built 1
 set extraction [list -ext_model_file $::env(RCX_RULES)]
 
+# The timer's term for inputs of a gate that are launched together is turned off, because sign-off's timer has no
+# such term. It added up to 23.5 ps to a path of route-13 and never removed more than 0.7 ps.
+set_joint_inputs 0
+
 # The port budgets take the register nearest the mean clock arrival as their reference, so the routes are extracted
 # before the constraints are read. Read without wires, the reference moved every port path of route-13 by 7.9 ps.
 extract_parasitics {*}$extraction -for_timing
 set mission_sdc [expr {[info exists ::env(MISSION_SDC)] ? $::env(MISSION_SDC) : $::env(MODE_SDC)}]
 read_sdc $mission_sdc
 
-# Against sign-off, this extraction and timer read setup up to 9.4 ps and hold up to 6.0 ps better on some paths of
-# route-13 (runs/flow-signoff-gap.rst), so repair aims past both. At the top of route-16 sign-off read setup up to
-# 15.3 ps worse than the flow, on paths into a tile and into clock gates' enables, so the top sets a larger setup
-# aim in ROUTED_SETUP_MARGIN. The threshold recovery keeps the same aims.
+# The repair works on the router's own extraction, which reads some paths of the top up to 16 ps better than
+# sign-off's on route-17. The steps after it time sign-off's extraction, and the
+# threshold recovery first speeds up the paths that it finds under these aims.
 set setup_margin [expr {[info exists ::env(ROUTED_SETUP_MARGIN)] ? $::env(ROUTED_SETUP_MARGIN) : 10}]
 set hold_margin 7
 set design [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)]
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extraction \
   -design_args $design
 
-extract_parasitics {*}$extraction -for_timing
-source [file join [file dirname [file normalize [info script]]] ../../flow/scripts/clock_gate_setup.tcl]
+# clock gates on sign-off's extraction
+set scripts [file join [file dirname [file normalize [info script]]] ../../flow/scripts]
+source $scripts/extract_routes.tcl
+read_routed_parasitics [extract_routes routed_repair]
+source $scripts/clock_gate_setup.tcl
 
 if {[info exists ::env(SHIFT_SDC)]} {
   read_sdc $::env(SHIFT_SDC)
@@ -40,4 +46,4 @@ repair_routed_timing -rounds 1 -skip_hold -setup_margin -1000 -extract_args $ext
 read_sdc $::env(MODE_SDC)
 
 # threshold-voltage recovery on the repaired routes
-source [file join [file dirname [file normalize [info script]]] ../../flow/scripts/vt_recovery.tcl]
+source $scripts/vt_recovery.tcl
