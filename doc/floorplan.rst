@@ -108,8 +108,21 @@ where setup repair aims at 10 ps. The routed repair reads the mission
 constraints with ``scan_en`` at 0, as sign-off does, because the tile is placed
 with ``scan_en`` free and the scan flip-flops' setup arcs differ with it.
 
+The routed repair times the router's own extraction. Every later step, the
+clock gates' enables, the threshold recovery and the routed report, times the
+routes as sign-off extracts them: OpenROAD's extractor runs on a DEF of the
+database with the platform's rules file and via resistances
+(``flow/scripts/extract_routes.tcl``), and its SPEF is read at each corner.
+That SPEF equals sign-off's on the same layout, and it is also the level's
+``6_final.spef`` for the views and the hand-off. The routed report times each
+corner in a session of its own (``flow/scripts/routed_timing.tcl``).
+
 After the routed repair, cells are moved to a higher threshold voltage where
-their paths can afford it (``flow/scripts/vt_recovery.tcl``). An SLVT cell
+their paths can afford it (``flow/scripts/vt_recovery.tcl``). Endpoints that
+the repair left under its aims on sign-off's extraction are first sped up:
+the cells on their worst paths take the next faster flavour, round by round,
+and a swap that takes another endpoint under an aim goes back. SLVT cells are
+held to a fifth of the level's cells there. An SLVT cell
 becomes the LVT cell of the same size, and an LVT cell the RVT one. Both have
 the same outline and pins, so no wire changes. A swap is kept only where every
 path through the cell still has 10 ps of setup at SS and 7 ps of hold at FF,
@@ -306,9 +319,10 @@ own share of those paths to the aims, and sign-off read that share up to
 into a tile with 0.6 ps at sign-off (``runs/vt-recovery.rst``). The cells
 after the top's data inputs and before its outputs keep their flavour too,
 because flat timing counts the port budgets from the mean over both levels'
-registers. At the top the routed repair, the clock gates' enables and the
-recovery aim at 20 ps of setup (``ROUTED_SETUP_MARGIN``), since sign-off read
-the top of route-16 up to 15.3 ps worse than the flow; the tile keeps 10 ps.
+registers. Both levels aim at 10 ps of setup (``ROUTED_SETUP_MARGIN``).
+Release 1.1 aimed the top at 20 ps, because the router's own extraction read
+its long repeater chains up to 16 ps better than sign-off
+(``runs/flow-signoff-gap-1.2.rst``).
 
 Power grid
 ----------

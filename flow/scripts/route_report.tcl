@@ -9,6 +9,9 @@ if {[ord::get_db_block] eq "NULL"} {
 source [file join [file dirname [file normalize [info script]]] extract_routes.tcl]
 set spef [extract_routes 6_final_routes]
 
+# The level's SPEF, which the views, the hand-off and the corner reports read, is this extraction too.
+file copy -force $spef $::env(RESULTS_DIR)/6_final.spef
+
 # port budgets against the routed tree, then the SPEF at each corner
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
