@@ -216,18 +216,36 @@ congestion-top: $(top_results)/congestion.txt
 
 # flat timing of the routed top with the sixteen tiles' netlists and parasitics, one mode and corner a session
 # OpenSTA reads the hierarchy from the netlists, which the layout tool's read_spef -path does not take.
-flat_dir := build/flat
+# FLAT_PARASITICS=signoff reads the extraction of each level's whole sign-off run, and flow the router's. Sign-off's
+# files are not prerequisites, so that make never starts a sign-off run for them: a file that is missing, or older
+# than the netlist it is read with, fails the session.
+FLAT_PARASITICS ?= signoff
+FLAT_THREADS ?= 4
+flat_dir := build/flat/$(FLAT_PARASITICS)
 flat_runs := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode)_$(corner)))
+flat_spef = $(if $(filter signoff,$(FLAT_PARASITICS)),build/signoff/mdet_$(1)/parasitics/$(2).spef,build/$(1)/results/asap7/mdet_$(1)/base/6_final.spef)
 
 $(flat_dir)/%.txt: $(top_results)/6_final.odb $(tile_results)/6_final.odb flow/scripts/flat_timing.tcl \
 		flow/constraints/mdet_top_func.sdc flow/constraints/mdet_top_shift.sdc
 	mkdir -p $(@D)
+	rm -f $@
 	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	case $$corner in slow) name=SS;; typical) name=TT;; fast) name=FF;; *) name=;; esac; \
+	case $(FLAT_PARASITICS) in signoff|flow) ;; *) echo "FLAT FAIL $$mode $$corner: FLAT_PARASITICS is signoff or flow, not $(FLAT_PARASITICS)"; exit 1;; esac; \
+	[ -n "$$name" ] || { echo "FLAT FAIL $$mode $$corner: no such corner"; exit 1; }; \
+	for level in top tile; do \
+		spef=$(call flat_spef,$$level,$$name); \
+		[ -s $$spef ] || { echo "FLAT FAIL $$mode $$corner: no parasitics $$spef"; exit 1; }; \
+		netlist=build/$$level/results/asap7/mdet_$$level/base/6_final.v; \
+		if [ $(FLAT_PARASITICS) = signoff ] && [ $$spef -ot $$netlist ]; then \
+			echo "FLAT FAIL $$mode $$corner: $$spef is older than $$netlist"; exit 1; \
+		fi; \
+	done; \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(CURDIR)/$@ \
-	MODE_SDC_FILE=$(CURDIR)/flow/constraints/mdet_top_$$mode.sdc \
-	TOP_NETLIST=$(CURDIR)/$(top_results)/6_final.v TOP_SPEF=$(CURDIR)/$(top_results)/6_final.spef \
-	TILE_NETLIST=$(CURDIR)/$(tile_results)/6_final.v TILE_SPEF=$(CURDIR)/$(tile_results)/6_final.spef \
-	sta -no_init -no_splash -exit -threads 4 flow/scripts/flat_timing.tcl > $(flat_dir)/$*.log 2>&1 \
+	FLAT_PARASITICS=$(FLAT_PARASITICS) MODE_SDC_FILE=$(CURDIR)/flow/constraints/mdet_top_$$mode.sdc \
+	TOP_NETLIST=$(CURDIR)/$(top_results)/6_final.v TOP_SPEF=$(CURDIR)/$(call flat_spef,top,$$name) \
+	TILE_NETLIST=$(CURDIR)/$(tile_results)/6_final.v TILE_SPEF=$(CURDIR)/$(call flat_spef,tile,$$name) \
+	sta -no_init -no_splash -exit -threads $(FLAT_THREADS) flow/scripts/flat_timing.tcl > $(flat_dir)/$*.log 2>&1 \
 		|| { grep -E 'FLAT FAIL|Error' $(flat_dir)/$*.log; tail -5 $(flat_dir)/$*.log; rm -f $@; exit 1; }
 	cat $@
 
