@@ -3,12 +3,18 @@
 # arrivals are not mixed with the slow corner's.
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
+set parasitics $::env(FLAT_PARASITICS)
 set platform $::env(PLATFORM_DIR)
-set suffix [dict get {slow SS typical TT fast FF} $corner]
 set nldm $platform/lib/NLDM
+if {![dict exists {slow SS typical TT fast FF} $corner] || $mode ni {func shift}} {
+  puts "FLAT FAIL $mode $corner: no such mode or corner"
+  exit 1
+}
+set suffix [dict get {slow SS typical TT fast FF} $corner]
+puts "flat $mode $corner on the $parasitics parasitics: $::env(TOP_SPEF), $::env(TILE_SPEF)"
 
 foreach name {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF MODE_SDC_FILE} {
-  if {![file exists $::env($name)]} {
+  if {![file isfile $::env($name)] || ![file size $::env($name)]} {
     puts "FLAT FAIL $mode $corner: no file $::env($name)"
     exit 1
   }
@@ -53,14 +59,89 @@ if {$mode eq "shift"} {
   set_case_analysis 1 $scan_enables
   puts "flat shift mode: test enables of [llength $scan_enables] scan flip-flops held at 1"
 }
-read_spef $::env(TOP_SPEF)
+
+# parasitics of one level, read only if the file is that level's and every net in it is found
+# The reader only warns on a net or pin that the netlist lacks and times that net without wires, so each warning
+# fails the run.
+proc read_parasitics {file design args} {
+  global mode corner
+  set channel [open $file]
+  set header [read $channel 4096]
+  close $channel
+  if {![regexp {\*DESIGN\s+"([^"]+)"} $header -> name] || $name ne $design} {
+    puts "FLAT FAIL $mode $corner: $file holds the parasitics of [expr {[info exists name] ? $name : "no design"}], not $design"
+    exit 1
+  }
+  sta::redirect_string_begin
+  set failed [catch {read_spef {*}$args $file} error]
+  set messages [sta::redirect_string_end]
+  set unmatched [regexp -all -line -inline {^(?:Warning|Error).*$} $messages]
+  if {$failed} {
+    lappend unmatched "Error: $error"
+  }
+  if {[llength $unmatched]} {
+    puts [join [lrange $unmatched 0 9] \n]
+    puts "FLAT FAIL $mode $corner: [llength $unmatched] warnings and errors reading $file [join $args]"
+    exit 1
+  }
+}
+
+read_parasitics $::env(TOP_SPEF) mdet_top
 set tiles [get_cells -filter "ref_name == mdet_tile" *]
 if {[llength $tiles] != 16} {
   puts "FLAT FAIL $mode $corner: [llength $tiles] tile instances, expected 16"
   exit 1
 }
 foreach tile $tiles {
-  read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+  read_parasitics $::env(TILE_SPEF) mdet_tile -path [get_full_name $tile]
+}
+
+# driven nets that no file covers
+# Outputs that drive nothing (unused SRAM data bits, adder carries, spare tie outputs) and inputs that feed nothing
+# have no wires, and sign-off's extraction leaves them out, so only a net with a load fails.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] || $partial} {
+  puts $annotation
+  puts "FLAT FAIL $mode $corner: nets with part of their loads outside the parasitics"
+  exit 1
+}
+set unannotated {}
+set idle 0
+foreach name [lrange [split [string trim $annotation] \n] 1 end] {
+  set name [string trim $name]
+  if {[string match "Found *" $name]} {
+    break
+  }
+  if {[set pin [get_pins -quiet $name]] ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    puts "FLAT FAIL $mode $corner: driver $name of the annotation report not found"
+    exit 1
+  }
+  set pins 0
+  if {$net ni {"" NULL}} {
+    set iterator [$net connected_pin_iterator]
+    while {[$iterator has_next]} {
+      $iterator next
+      incr pins
+    }
+    $iterator finish
+  }
+  if {$pins > 1} {
+    lappend unannotated $name
+  } else {
+    incr idle
+  }
+}
+puts "flat parasitics: $idle drivers without a load have no wires"
+if {[llength $unannotated]} {
+  puts [join [lrange $unannotated 0 9] \n]
+  puts "FLAT FAIL $mode $corner: [llength $unannotated] driven nets without parasitics"
+  exit 1
 }
 
 # slack over the whole hierarchy
@@ -69,10 +150,28 @@ proc figure {report key value} {
   puts $report "$key $value"
   puts "flat $key $value"
 }
+figure $report parasitics $parasitics
 figure $report setup_wns_ps [format %.1f [worst_slack -max]]
 figure $report setup_tns_ps [format %.1f [total_negative_slack -max]]
 figure $report hold_wns_ps [format %.1f [worst_slack -min]]
 figure $report hold_tns_ps [format %.1f [total_negative_slack -min]]
+
+# worst path of each figure in full, with its clock paths
+# A path is reported as soon as it is found, because the next search frees it.
+sta::set_report_path_format full_clock_expanded
+sta::report_path_ends [find_timing_paths -path_delay max]
+sta::report_path_ends [find_timing_paths -path_delay min]
+
+# a path class that nothing times fails the session
+proc path_figure {report key path} {
+  global mode corner
+  if {$path eq ""} {
+    puts "FLAT FAIL $mode $corner: no timed path for $key"
+    exit 1
+  }
+  figure $report $key [format %.1f [get_property $path slack]]
+  sta::report_path_ends [list $path]
+}
 
 # paths between registers and paths at the ports
 # The port delays count from the register nearest the mean clock arrival of the session, which here spans the
@@ -87,8 +186,7 @@ foreach {name from to} [list register [all_registers -clock_pins] [all_registers
   if {[llength $to]} {
     lappend options -to $to
   }
-  set path [lindex [find_timing_paths {*}$options] 0]
-  figure $report ${name}_setup_ps [expr {$path eq "" ? "untimed" : [format %.1f [get_property $path slack]]}]
+  path_figure $report ${name}_setup_ps [lindex [find_timing_paths {*}$options] 0]
 }
 
 # stall and broadcast paths into the tiles
@@ -100,12 +198,7 @@ foreach {name pins} [list stall $stall_pins broadcast $broadcast_pins] {
     exit 1
   }
   foreach {check delay} {setup max hold min} {
-    set path [lindex [find_timing_paths -through $pins -path_delay $delay] 0]
-    if {$path eq ""} {
-      figure $report ${name}_${check}_ps untimed
-    } else {
-      figure $report ${name}_${check}_ps [format %.1f [get_property $path slack]]
-    }
+    path_figure $report ${name}_${check}_ps [lindex [find_timing_paths -through $pins -path_delay $delay] 0]
   }
 }
 
