@@ -324,10 +324,13 @@ signoff_after_check-routed := final-top
 signoff_after_flat-timing := signoff-top
 signoff_after_power-groups := signoff-top
 
+# Flat timing holds both levels' netlists and parasitics in each session, about 9 GB, so two run at a time.
+signoff_jobs_flat-timing := -j 2
+
 # one step: its log, and a line in the summary with its result, its start and its length in seconds
 $(signoff_logs)/%.done: $$(addprefix $(signoff_logs)/,$$(addsuffix .done,$$(signoff_after_$$*)))
 	@start=$$(date +%s); echo "$*, log in $(signoff_logs)/$*.log"; \
-	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $* > $(signoff_logs)/$*.log 2>&1; then \
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(signoff_jobs_$*) $* > $(signoff_logs)/$*.log 2>&1; then \
 	  result=PASS; else result=FAIL; fi; \
 	verdict=$$(grep -h '^SIGNOFF ' $(signoff_logs)/$*.log | tail -1 | cut -d: -f1); \
 	echo "$$result $* ($$(( $$(date +%s) - start )) s, from +$$(( start - $$(cat $(signoff_logs)/start) )) s)$${verdict:+, $$verdict}" \
