@@ -52,7 +52,7 @@ to_def = $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_
 orfs_run = $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2) RUN_LOG_NAME_STEM=$(3) $(4))
 
 tile_floorplan_scripts := $(addprefix flow/scripts/,tile_pins.tcl scan_swap.tcl tapcell.tcl tile_pdn.tcl)
-tile_place_scripts := $(addprefix flow/scripts/,scan_stitch.tcl place_report.tcl)
+tile_place_scripts := $(addprefix flow/scripts/,scan_stitch.tcl spare_cells.tcl place_report.tcl)
 
 # tile
 # copied only when its content changed, so that an equal netlist keeps the later stages
@@ -134,7 +134,7 @@ $(tile_view_files) &: $(tile_results)/6_final.odb flow/scripts/views.tcl flow/co
 
 # top
 top_floorplan_scripts := $(addprefix flow/scripts/,top_plan.tcl top_pins.tcl ports.tcl top_macros.tcl scan_swap.tcl tapcell.tcl top_pdn.tcl)
-top_place_scripts := $(addprefix flow/scripts/,scan_stitch.tcl place_report.tcl) tools/hooks/repair_settings.tcl
+top_place_scripts := $(addprefix flow/scripts/,scan_stitch.tcl spare_cells.tcl place_report.tcl) tools/hooks/repair_settings.tcl
 
 # copied only when its content changed, so that an equal netlist keeps the later stages
 $(top_results)/1_2_yosys.v: build/top/synth/mdet_top.v
