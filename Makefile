@@ -66,6 +66,9 @@ check-routed-selftest:
 	@$(call routed_case,whole,tile_hold_whole.txt,top.txt,pending,fail,^FAIL whole hold-buffer area: 7.)
 	@$(call routed_case,unparsed,tile_unparsed.txt,top.txt,pending,fail,^FAIL tile report: unparsed line 17)
 	@$(call routed_case,absent,absent.txt,top.txt,pending,fail,^FAIL tile report: cannot read)
+	@$(call routed_case,spare_missing,tile_spare_missing.txt,top.txt,pending,fail,^FAIL tile spare cells: no spare_sets in)
+	@$(call routed_case,spare_none,tile.txt,top_spare_none.txt,pending,fail,^FAIL top spare cells: 0 cells in 0 sets)
+	@$(call routed_case,spare_share,tile.txt,top_spare_share.txt,pending,fail,^FAIL top spare cells: 638 cells in 58 sets, 200.0 um2, 1.79%)
 
 # proof that no symbol pair is accepted while the symbol buffer is in reset, with resets of the minimum length
 .PHONY: formal

@@ -30,8 +30,9 @@ Core as drawn, 64.152 x 71.82 um                    4,607.4
 ==================================================  ============
 
 The core is 1,188 sites by 266 rows, and the tile places at 68.3% of it (run
-tile-68). A margin of 1.08 um on every side gives a die of 66.312 x 73.98 um
-(4,905.8 um2), which is also the footprint that the top places. The floorplan check holds the placed tile to 68% within one
+tile-68). The spare cells (section Spare cells) add half a point to that. A
+margin of 1.08 um on every side gives a die of 66.312 x 73.98 um (4,905.8 um2),
+which is also the footprint that the top places. The floorplan check holds the placed tile to 68% within one
 point. The clock tree, the copies of the clock gates and the hold buffers bring
 the routed tile to about 72%.
 
@@ -93,6 +94,75 @@ the launch, which happens between leaves and hardly ever within one. Of the
 tile's 3,706 links, 145 join two leaves and the scan inputs carry 30 hold
 buffers, where the serpentine order had 2,287 such links and 820 buffers (run
 record "Scan chains in the order of the clock tree").
+
+Spare cells
+~~~~~~~~~~~
+
+Sets of spare cells are placed with the tile, so that a later ECO finds the
+gates that a small logic fix needs beside every part of the logic. A set holds
+the following cells, all RVT (``_ASAP7_75t_R``):
+
+=============  =====  ==========  ==========
+Cell           Count  Width (um)  Area (um2)
+=============  =====  ==========  ==========
+``NAND2x1``    1      0.324       0.087
+``NOR2x1``     1      0.324       0.087
+``INVx1``      2      0.162       0.087
+``BUFx2``      1      0.270       0.073
+``AOI21x1``    1      0.432       0.117
+``OAI21x1``    1      0.432       0.117
+``AO22x1``     1      0.486       0.131
+``DFFHQNx1``   2      1.080       0.583
+``TIELOx1``    1      0.162       0.044
+Set            11     4.914       1.327
+=============  =====  ==========  ==========
+
+The kit has no two-input mux, so the ``AO22x1`` serves as one, with one of the
+set's inverters on the select. The flip-flop is taken from the netlist: the
+most common register master at placement is ``SDFHx1_ASAP7_75t_R``, and the
+spare is its plain twin ``DFFHQNx1_ASAP7_75t_R``, which is what synthesis
+writes for every register before the scan swap. It has no scan pins, so no
+chain can take it. Its flavour sets the flavour of the whole set. The gates
+have the smallest drives that repair may also use, so that an ECO can size
+them as it sizes any other cell.
+
+The sets stand on a grid of 16 um in x and 18 um in y through (9, 10) um, four
+by four at the centres of sixteen equal parts of the core. No point of the core
+is more than 8.2 um in x and 9.0 um in y from a grid point, and a set reaches
+2.5 um to either side of its point, so every logic cell has a full set within
+about 20 um. In the spare-cell trial (``runs/spare-cells.rst``) the farthest cell of the nearest
+full set was 19.1 um from the worst placed logic cell. The spares of each level must take 0.5 to 1% of its cell area,
+which the routed check holds (``scripts/check_routed.py``). The sixteen sets
+take 21.2 um2, 0.65% of the routed tile's cell area.
+
+``flow/scripts/spare_cells.tcl`` lays the sets after the timing-driven global
+placement (``POST_GLOBAL_PLACE_TCL``), when the scan chains are already
+stitched and the placer's buffer removal has already run. Each set lies in one
+row, its cells abutted and centred on its grid point. Where a tap is in the
+way, the set moves along the row by whole sites, at most 5 um, or to a row at
+most three rows away. The cells are fixed, so the detailed placement moves the
+logic off their sites and no later legalization moves them.
+
+One ``TIELOx1`` a set drives every input of the set on the net
+``spare_K_low``, and the outputs are left open. The gates, the tie cell and its
+net are set dont_touch, so that repair neither sizes nor removes them and no
+tie is shared with the logic. The flip-flops are left without dont_touch,
+because the tree builder stops on a flip-flop under dont_touch. Their clock and
+data pins are tied low, so no clock reaches them, the tree builder takes them
+for no sink, and no timing path starts or ends at them. Repair therefore has
+nothing to change on them, and the threshold recovery has no slower twin of an
+RVT cell to give them. In the spare-cell trial, all 176 spare cells of
+the tile reached the final database with their masters and places unchanged.
+
+A cell of set K is named ``spare_K_`` followed by its role: ``nand2``,
+``nor2``, ``inv_0``, ``inv_1``, ``buf``, ``aoi21``, ``oai21``, ``mux``,
+``flop_0``, ``flop_1`` or ``tie``. The prefix is the flow setting
+``SPARE_PREFIX``, so an ECO's ``[frozen]`` exceptions can name every spare
+with ``spare_*``.
+
+The spares take sites like any cell, and the floorplan check counts them into
+the placed utilization, which it gives with and without them. In the first
+build with spares the tile places at 68.4% with them and 67.9% without.
 
 Clock tree and routing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -303,6 +373,34 @@ Every top scan port passes through an AND2 with ``scan_en`` beside the port.
 In the mission mode the ports are then quiet, and the case analysis of
 ``scan_en`` leaves no path between a scan port and the mission clock, so these
 ports need no timing exception. The gates are kept from repair.
+
+Spare cells
+~~~~~~~~~~~
+
+The top gets the same sets as the tile (section Tile, Spare cells), with the
+same cells, ties, names and dont_touch, laid by the same script after global
+placement. Its most common register master is also ``SDFHx1_ASAP7_75t_R``, so
+its spare flip-flops are ``DFFHQNx1_ASAP7_75t_R`` as well.
+
+The top's logic lies in the west band, the spine, the gap between the array
+and the east band, and the east band. The sets stand on a grid of 30 um
+through (388, 185.76) um. One grid line runs along the spine's centre line
+(y = 161.96 + 47.6 / 2) and one through the middle of the gap east of the
+array (x = 388.0, between 381.29 and 394.74), because these are the narrowest
+stretches of rows that hold logic. A grid point that lies over a tile, an SRAM
+or the keep-out, within the 2 um around which the rows are cut, is skipped, and
+so is one with no row under it, which leaves out the channels. The tiles hold
+sets of their own, the SRAMs and the keep-out have no rows, and the channels
+have none and must stay plain. Of the 195 grid points in the core, 58 hold a
+set.
+
+Where no point is skipped, every cell is within 15 um in x and 15 um in y of
+a grid point. Beside the tiles and the SRAMs the nearest set lies further
+off, and the farthest cell of the nearest full set is 45.0 um from the worst
+placed logic cell, which stands at the east edge of the west band beside the
+channel between tile rows 0 and 1. That is within the 50 um that the top aims
+at. The 58 sets take 77.0 um2, 0.88% of the top's own cell area as routed, and
+all 638 spare cells reached the final database unchanged.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -541,13 +639,16 @@ settings to these targets, and fails on any miss or on an input it cannot read:
 * signal pins and wires on M6 at most in the tile and on M7 at most in the top,
   the grid up to M6 in the tile, and M8 and M9 with no signal pin;
 * every signal pin on its edge, and the west pins in the published order;
-* the tile's cells and taps at 68% of its core, within one point;
+* the tile's cells and taps at 68% of its core, within one point, spare cells
+  included, with the figure without them beside it;
+* spare cells at each level in complete sets, fixed, under the prefix of the
+  flow settings;
 * the 16 tiles in a 4 x 4 array, channels of 12 um at most and free of cells,
   and every tile's pins facing the spine;
 * SRAM pins facing the logic, east in the west band and west in the east band;
 * the keep-out free of cells, rows and M1 to M4 wires, with its placement and
   routing blockages;
-* every flip-flop a scan flip-flop but the synchronizers, and every scan
-  flip-flop on a chain that runs from its ``scan_in`` port to its
+* every flip-flop a scan flip-flop but the synchronizers and the spares, and
+  every scan flip-flop on a chain that runs from its ``scan_in`` port to its
   ``scan_out`` port in one clock domain, with at most 3,000 flip-flops, the
   top's chain k passing through chain k mod 2 of tile k div 2.

@@ -389,15 +389,46 @@ def main():
         ordered = len(heights) == len(published) and all(a > b for a, b in zip(heights, heights[1:]))
         failures.check("west pin order", ordered, f"{len(published)} pins north to south in the published order" if ordered else "west pins out of the published order")
 
+    # spare cells: complete sets, fixed where the grid put them
+    prefix = settings.get("SPARE_PREFIX", "")
+    spares = {name: component for name, component in components.items() if prefix and name.startswith(prefix)}
+
+    def size(component):
+        width, height = masters[component["master"]]["size"]
+        return width * height
+
+    sets = defaultdict(list)
+    for name, component in spares.items():
+        index, _, role = name[len(prefix):].partition("_")
+        sets[index].append((role, component["master"]))
+    mixes = defaultdict(int)
+    for members in sets.values():
+        mixes[tuple(sorted(members))] += 1
+    mix = max(mixes, key=mixes.get, default=())
+    partial = [index for index, members in sets.items() if tuple(sorted(members)) != mix]
+    loose = [name for name, component in spares.items() if component.get("status") != "FIXED"]
+    standard = [component for component in components.values()
+                if masters[component["master"]]["class"] != "BLOCK" and not component["master"].startswith(("TAPCELL", "FILLER", "DECAP"))]
+    spare_area = sum(size(component) for component in spares.values())
+    standard_area = sum(size(component) for component in standard)
+    failures.check("spare cells", bool(prefix) and bool(sets) and not partial and not loose,
+                   f"{len(sets)} sets of {len(mix)} cells named {prefix or '(no SPARE_PREFIX)'}*, {spare_area:.1f} um2, "
+                   f"{100.0 * spare_area / standard_area if standard_area else 0:.2f}% of the standard-cell area; "
+                   f"{len(partial)} sets incomplete, {len(loose)} cells not fixed")
+
     # tile utilization
     if args.level == "tile":
         core = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
                 max(row[2] for row in design["rows"]), max(row[1] for row in design["rows"]) + 0.27)
-        area = sum(masters[component["master"]]["size"][0] * masters[component["master"]]["size"][1] for component in components.values())
-        utilization = 100.0 * area / ((core[2] - core[0]) * (core[3] - core[1]))
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        area = sum(size(component) for component in components.values())
+        utilization = 100.0 * area / core_area
+        without = 100.0 * (area - spare_area) / core_area
         # The outline is drawn for the placed tile at the target, so a tile well under it fails as well as one over it.
+        # The spares count in, since they take sites like any cell.
         failures.check("tile utilization", abs(utilization - TILE_UTILIZATION_PCT) <= TILE_UTILIZATION_TOLERANCE_PCT,
-                       f"{utilization:.1f}% of the core, target {TILE_UTILIZATION_PCT:.0f}% within {TILE_UTILIZATION_TOLERANCE_PCT:.0f} point")
+                       f"{utilization:.1f}% of the core with the spare cells, {without:.1f}% without, "
+                       f"target {TILE_UTILIZATION_PCT:.0f}% within {TILE_UTILIZATION_TOLERANCE_PCT:.0f} point")
 
     # macros: inside the die, apart, and pins facing their logic
     macros = {name: component for name, component in components.items() if masters[component["master"]]["class"] == "BLOCK"}
@@ -480,9 +511,10 @@ def main():
     netlist = Netlist(design, masters)
     excluded = settings.get("SCAN_EXCLUDE", "").split()
     scan_flops = [name for name, component in components.items() if component["master"].startswith("SDFH")]
-    plain = [name for name, component in components.items() if component["master"].startswith("DFF")
+    plain = [name for name, component in components.items() if component["master"].startswith("DFF") and name not in spares
              and not any(re.fullmatch(pattern.replace(".", r"\.").replace("*", ".*"), name) for pattern in excluded)]
-    failures.check("scan flops", scan_flops and not plain, f"{len(scan_flops)} scan flops, {len(plain)} plain flops outside the exclusions")
+    failures.check("scan flops", scan_flops and not plain,
+                   f"{len(scan_flops)} scan flops, {len(plain)} plain flops outside the exclusions and the spare cells")
 
     chains = TILE_CHAINS if args.level == "tile" else TOP_CHAINS
     tile_lengths = {}

@@ -7,6 +7,9 @@ import sys
 SLVT_MAX_PCT = 25.0
 HOLD_BUFFER_AREA_MAX_PCT = 7.0
 TILES = 16
+# spare cells, as a share of each level's cell area (Floorplan, power grid and clocking, section Spare cells)
+SPARE_MIN_PCT = 0.5
+SPARE_MAX_PCT = 1.0
 
 DESIGNS = {"tile": "mdet_tile", "top": "mdet_top"}
 SLACK_KEYS = ("setup_wns_ps", "hold_slow_ps", "hold_fast_ps", "func_setup_wns_ps", "func_hold_slow_ps", "func_hold_fast_ps")
@@ -142,6 +145,15 @@ def judge_level(verdict, report):
             f"{share:.2f}% of the cell area in {report['hold_buffers']:,.0f} buffers "
             f"({report['hold_buffer_area_um2']:.1f} um2), limit {HOLD_BUFFER_AREA_MAX_PCT:.0f}%")
 
+    def spares():
+        sets = report["spare_sets"]
+        count = report["spare_cells"]
+        area = report["spare_area_um2"]
+        share = 100.0 * area / report["cell_area_um2"]
+        return sets > 0 and count > 0 and SPARE_MIN_PCT <= share <= SPARE_MAX_PCT, (
+            f"{count:.0f} cells in {sets:.0f} sets, {area:.1f} um2, {share:.2f}% of the cell area, "
+            f"aim {SPARE_MIN_PCT} to {SPARE_MAX_PCT:.0f}%")
+
     verdict.judge(f"{level} router markers", f"{design}:routing", markers)
     verdict.judge(f"{level} unrouted nets", f"{design}:routing", unrouted)
     verdict.judge(f"{level} supply pins", f"{design}:grid", supply)
@@ -150,6 +162,7 @@ def judge_level(verdict, report):
     verdict.judge(f"{level} slack", (f"{design}:slack", f"{level}_flow_slack"), slack)
     verdict.judge(f"{level} SLVT share", "slvt_share", slvt)
     verdict.judge(f"{level} hold-buffer area", "hold_buffers", hold_buffers)
+    verdict.judge(f"{level} spare cells", "spare_cells", spares)
 
 
 def main():

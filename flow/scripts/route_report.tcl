@@ -59,6 +59,10 @@ set block_area 0.0
 set hold_buffers 0
 set hold_area 0.0
 set macros {}
+set spare_prefix $::env(SPARE_PREFIX)
+set spare_sets {}
+set spare_cells 0
+set spare_area 0.0
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -84,6 +88,11 @@ foreach inst [$block getInsts] {
   if {[string match hold* [$inst getName]]} {
     incr hold_buffers
     set hold_area [expr {$hold_area + $size}]
+  }
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $size}]
+    dict set spare_sets [lindex [split [string range [$inst getName] [string length $spare_prefix] end] _] 0] 1
   }
 }
 
@@ -159,6 +168,9 @@ set summary [list \
   hold_buffers $hold_buffers \
   hold_buffer_area_um2 [format %.1f $hold_area] \
   hold_buffer_area_pct [format %.2f [expr {100.0 * $hold_area / $area}]] \
+  spare_sets [dict size $spare_sets] \
+  spare_cells $spare_cells \
+  spare_area_um2 [format %.1f $spare_area] \
   setup_wns_ps [format %.1f [dict get $slack slow setup]] \
   setup_tns_ps [format %.1f [dict get $slack slow setup_tns]] \
   hold_slow_ps [format %.1f [dict get $slack slow hold]] \

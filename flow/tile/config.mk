@@ -33,6 +33,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 2
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/place_report.tcl
 
+# spare cells, laid on a grid after global placement so that the stitched chains never see them
+# A 16 x 18 um grid from (9, 10) puts four by four sets at the centres of equal parts of the core.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scripts/spare_cells.tcl
+export SPARE_PREFIX = spare_
+export SPARE_PITCH = 16 18
+export SPARE_ORIGIN = 9 10
+
 # clock tree
 # The tree is built on its own from the clk_core pin. Each clock gate is first copied for every group of at most 32
 # registers, so that registers under different gates share the tree down to the last levels. Its skew bound, with a

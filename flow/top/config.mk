@@ -50,6 +50,15 @@ export SCAN_CHAINS = 33
 export SCAN_LONG_CHAINS = 2 3 6 7 9 11 15 19 21 22 27 28
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/place_report.tcl
 
+# spare cells, laid on a grid after global placement so that the stitched chains never see them
+# One grid line runs along the spine's centre line and one through the middle of the gap between the array and the
+# east band, the two narrowest stretches of the top's rows. Points over the tiles, the SRAMs and the keep-out are
+# skipped.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scripts/spare_cells.tcl
+export SPARE_PREFIX = spare_
+export SPARE_PITCH = 30 30
+export SPARE_ORIGIN = 388 185.76
+
 # clock tree
 # The tree is built over the registers and the copies of the clock gates, each gate copied for every group of at
 # most 32 registers as in the tile. The tiles' clock pins then get a tree of their own from the clock port, and the
