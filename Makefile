@@ -24,10 +24,11 @@ top_lefs := $(cell_lefs) $(addprefix $(platform_lef)/,fakeram_256x64.lef fakeram
 # floorplan and scan targets of the placed levels
 .PHONY: check-floorplan
 check-floorplan: $(tile_results)/3_place.odb $(top_results)/3_place.odb
+	mkdir -p $(CHECKS_DIR)/floorplan
 	$(PYTHON) scripts/check_floorplan.py --level tile --def $(tile_results)/3_place.def --config flow/tile/config.mk \
-		$(addprefix --lef ,$(tile_lefs))
+		$(addprefix --lef ,$(tile_lefs)) --spare-map $(CHECKS_DIR)/floorplan/spare_sets_tile.txt
 	$(PYTHON) scripts/check_floorplan.py --level top --def $(top_results)/3_place.def --config flow/top/config.mk \
-		$(addprefix --lef ,$(top_lefs)) --tile-def $(tile_results)/3_place.def
+		$(addprefix --lef ,$(top_lefs)) --tile-def $(tile_results)/3_place.def --spare-map $(CHECKS_DIR)/floorplan/spare_sets_top.txt
 
 # routed levels against the specification's targets, with the misses that signoff/pending lists
 routed_reports := --tile build/tile/reports/asap7/mdet_tile/base/routed.txt --top build/top/reports/asap7/mdet_top/base/routed.txt

@@ -642,7 +642,10 @@ settings to these targets, and fails on any miss or on an input it cannot read:
 * the tile's cells and taps at 68% of its core, within one point, spare cells
   included, with the figure without them beside it;
 * spare cells at each level in complete sets, fixed, under the prefix of the
-  flow settings;
+  flow settings, with every logic cell within 20 um (tile) or 50 um (top) of
+  the farthest cell of its nearest full set, measured from cell centres in
+  Manhattan distance, every spare input on its own set's ``spare_K_low`` net,
+  every spare output open and no other pin on those nets;
 * the 16 tiles in a 4 x 4 array, channels of 12 um at most and free of cells,
   and every tile's pins facing the spine;
 * SRAM pins facing the logic, east in the west band and west in the east band;
@@ -652,3 +655,9 @@ settings to these targets, and fails on any miss or on an input it cannot read:
   every scan flip-flop on a chain that runs from its ``scan_in`` port to its
   ``scan_out`` port in one clock domain, with at most 3,000 flip-flops, the
   top's chain k passing through chain k mod 2 of tile k div 2.
+
+The check also lists the spare sets of each level in
+``build/checks/floorplan/spare_sets_tile.txt`` and ``spare_sets_top.txt``, one
+line a set with its number, the lower-left corner of the set in die
+coordinates (um), its row counted from 0 at the bottom and its cell count, so
+that an ECO can find the set nearest a cell.

@@ -6,6 +6,7 @@ prints one line per check and exits 1 if any check fails or cannot run.
 """
 
 import argparse
+import bisect
 import re
 import sys
 from collections import defaultdict
@@ -21,6 +22,7 @@ TILE_TOP_LAYER = "M6"
 TOP_TOP_LAYER = "M7"
 POWER_ONLY_LAYERS = ("M8", "M9")
 KEEPOUT_LAYERS = ("M1", "M2", "M3", "M4")
+SPARE_DISTANCE_UM = {"tile": 20.0, "top": 50.0}
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
@@ -329,6 +331,9 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--tile-def", help="the placed tile, whose chains count into the top's chain lengths")
+    parser.add_argument("--spare-distance", type=float,
+                        help="limit in um from a logic cell to the farthest cell of its nearest full spare set (20 tile, 50 top)")
+    parser.add_argument("--spare-map", help="file for the list of spare sets, one line a set")
     args = parser.parse_args()
 
     failures = Failures()
@@ -398,9 +403,11 @@ def main():
         return width * height
 
     sets = defaultdict(list)
+    set_cells = defaultdict(list)
     for name, component in spares.items():
         index, _, role = name[len(prefix):].partition("_")
         sets[index].append((role, component["master"]))
+        set_cells[index].append(name)
     mixes = defaultdict(int)
     for members in sets.values():
         mixes[tuple(sorted(members))] += 1
@@ -415,6 +422,84 @@ def main():
                    f"{len(sets)} sets of {len(mix)} cells named {prefix or '(no SPARE_PREFIX)'}*, {spare_area:.1f} um2, "
                    f"{100.0 * spare_area / standard_area if standard_area else 0:.2f}% of the standard-cell area; "
                    f"{len(partial)} sets incomplete, {len(loose)} cells not fixed")
+    set_order = sorted(sets, key=lambda index: (len(index), index))
+
+    def centre(name):
+        x0, y0, x1, y1 = box_of(components[name], masters[components[name]["master"]])
+        return (x0 + x1) / 2, (y0 + y1) / 2
+
+    # spare distance
+    # The farthest member of a set in Manhattan distance is found from the set's four diagonal extremes,
+    # so a cell costs four subtractions a set instead of one a member.
+    limit = args.spare_distance if args.spare_distance is not None else SPARE_DISTANCE_UM[args.level]
+    physical = ("TAPCELL", "FILLER", "DECAP")
+    logic = [name for name, component in components.items() if masters[component["master"]]["class"] != "BLOCK"
+             and not component["master"].startswith(physical) and name not in spares]
+    extremes = {}
+    for index in set_order:
+        if index not in partial:
+            points = [centre(name) for name in set_cells[index]]
+            extremes[index] = [min(sx * x + sy * y for x, y in points) for sx, sy in ((1, 1), (1, -1), (-1, 1), (-1, -1))]
+    if extremes and logic:
+        distances = []
+        for name in logic:
+            x, y = centre(name)
+            distances.append(min((max(x + y - a, x - y - b, y - x - c, -x - y - d), index)
+                                 for index, (a, b, c, d) in extremes.items()) + (name,))
+        distance, index, name = max(distances, key=lambda item: item[0])
+        beyond = sum(1 for item in distances if item[0] > limit)
+        failures.check("spare distance", distance <= limit,
+                       f"{len(logic)} logic cells, worst {name} at {distance:.1f} um from the farthest cell of set {index}, "
+                       f"limit {limit:.0f} um; {beyond} cells beyond it")
+    else:
+        failures.check("spare distance", False, f"{len(extremes)} full sets and {len(logic)} logic cells to measure")
+
+    # spare ties: inputs on the set's own tie net, outputs open
+    netlist = Netlist(design, masters)
+    offences = []
+    for index in set_order:
+        tie_net = f"{prefix}{index}_low"
+        members = set(set_cells[index])
+        if tie_net not in design["nets"]:
+            offences.append(f"set {index} has no net {tie_net}")
+            continue
+        driver = netlist.driver(tie_net)
+        if driver is None or driver[0] not in members or not netlist.master_name(driver[0]).startswith("TIELO"):
+            offences.append(f"{tie_net} driven by {' '.join(driver) if driver else 'nothing'}, not a TIELO of set {index}")
+        for cell in sorted(members):
+            master = masters[components[cell]["master"]]
+            for pin, view in sorted(master["pins"].items()):
+                if view["use"] in ("POWER", "GROUND"):
+                    continue
+                net = netlist.net_of.get((cell, pin))
+                if view["direction"] == "OUTPUT" and master["name"].startswith("TIELO"):
+                    wrong = net != tie_net
+                elif view["direction"] == "OUTPUT":
+                    wrong = net is not None and design["nets"][net]["terms"] != [(cell, pin)]
+                else:
+                    wrong = net != tie_net
+                if wrong:
+                    offences.append(f"{cell} {pin} ({view['direction'].lower()}) on {net or 'no net'}")
+        offences += [f"{owner} {pin} on {tie_net}" for owner, pin in design["nets"][tie_net]["terms"] if owner not in members]
+    failures.check("spare ties", bool(set_order) and not offences,
+                   f"every input of {len(set_order)} sets on its set's {prefix}K_low, every output open, no other pin on those nets"
+                   if not offences else f"{offences[0]} (first of {len(offences)})" if set_order else "no spare sets")
+
+    # spare set map
+    if args.spare_map:
+        row_bottoms = sorted({row[1] for row in design["rows"]})
+        lines = ["level set x_um y_um row cells"]
+        for index in set_order:
+            boxes = [box_of(components[name], masters[components[name]["master"]]) for name in set_cells[index]]
+            x, y = min(box[0] for box in boxes), min(box[1] for box in boxes)
+            row = bisect.bisect_right(row_bottoms, y + 0.001) - 1
+            lines.append(f"{args.level} {index} {x:.3f} {y:.3f} {row} {len(boxes)}")
+        try:
+            with open(args.spare_map, "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+            failures.check("spare map", bool(set_order), f"{len(set_order)} sets listed in {args.spare_map}")
+        except OSError as error:
+            failures.check("spare map", False, str(error))
 
     # tile utilization
     if args.level == "tile":
@@ -475,7 +560,6 @@ def main():
         for column in columns:
             stack = sorted(column, key=lambda box: box[1])
             gaps += [(a[0], a[3], a[2], b[1]) for a, b in zip(stack, stack[1:]) if abs((a[3] + b[1]) / 2 - spine_y) > 0.01]
-        physical = ("TAPCELL", "FILLER", "DECAP")
         crowded = [name for name, component in components.items() if masters[component["master"]]["class"] != "BLOCK"
                    and not name.startswith("PHY_EDGE_ROW") and not component["master"].startswith(physical)
                    and any(overlap(box_of(component, masters[component["master"]]), gap) for gap in gaps)]
@@ -508,7 +592,6 @@ def main():
                        f"M1-M4 blockages {'present' if routing else 'missing'}")
 
     # scan
-    netlist = Netlist(design, masters)
     excluded = settings.get("SCAN_EXCLUDE", "").split()
     scan_flops = [name for name, component in components.items() if component["master"].startswith("SDFH")]
     plain = [name for name, component in components.items() if component["master"].startswith("DFF") and name not in spares
