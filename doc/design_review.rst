@@ -8,7 +8,10 @@ own hazards. Each row below is a fault that a failing case showed, with the fix
 that the specification now carries and the bench run or flow run that covers
 it. Bench runs are named by their ``+test`` argument. Rows 26 to 35 come from
 the review of release 1.1's clock plan (floorplan document, section
-Clocking), read against the requirements and the plan alone.
+Clocking), read against the requirements and the plan alone. Rows 36 to 49
+come from the review of release 1.2's spare-cell plan (floorplan document,
+sections Tile, Spare cells and Top, Spare cells), read against the
+requirements and the floorplan document alone.
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +217,76 @@ The runs named are route-14 and the whole sign-off runs of its release run
      - low
      - The text is corrected.
      - the floorplan document, section Clocking
+   * - 36
+     - Logic cells beside the tiles, the SRAM stack and the top's edges, such as the scan ports' AND2 gates, may lie beyond 50 um of a full set, and the plan's 15 um grid bound ignored the grid's offset from the core's edges.
+     - high
+     - The floorplan check measures every logic cell's distance to the farthest cell of its nearest full set and fails beyond 20 um (tile) or 50 um (top). The worst figure is given per level.
+     - floorplan check, spare distance
+   * - 37
+     - The tile's 20 um argument leaves out a set's shift along its row to clear a tap.
+     - medium
+     - The same measure is taken on the placed cells, shifts included.
+     - floorplan check, spare distance
+   * - 38
+     - Nothing held the ties, the open outputs or the sets against a later placement.
+     - medium
+     - The floorplan check holds every spare input on its own set's tie net, every output open and no other pin on the tie nets. The routed check counts the sets, cells and their share.
+     - floorplan check, spare ties; routed check, spare cells
+   * - 39
+     - The base of the 0.5 to 1% share was not defined.
+     - low
+     - The share counts against the level's own standard cells as routed, without fill, decap and tap cells.
+     - routed check, spare cells
+   * - 40
+     - A spare flip-flop put to use has no scan pins, so the block would lose full scan for it.
+     - medium
+     - Stated with the spares: an ECO that uses one lowers the stuck-at coverage by that flip-flop's faults and must say so. Scan spares would change a chain's length and polarity when used. Open for an ECO.
+     - none yet (no ECO made)
+   * - 41
+     - The plan did not say how a spare flip-flop is clocked.
+     - medium
+     - A leaf net whose gate's enable suits the fix, or any nearby leaf with the set's AO22 and an inverter holding the value. Hold and skew of the new load are judged by sign-off after the ECO.
+     - none yet (no ECO made)
+   * - 42
+     - The layout's equivalence proof meets flip-flops that exist in the layout alone.
+     - medium
+     - None needed. The spares drive nothing, and the proofs of both levels pass with them.
+     - ``make equiv-tile``, ``make equiv-top``, sign-off ``equiv``
+   * - 43
+     - No way was given to find the set nearest a cell.
+     - low
+     - The floorplan check writes a map of the sets of each level, and the text gives the mirroring of the tiles in rows 0 and 1.
+     - floorplan check, spare map
+   * - 44
+     - A blanket ``spare_*`` frozen exception would let an ECO move or change spares unseen.
+     - medium
+     - An ECO lists by name only the spare cells and tie nets that it connects, and keeps masters and places.
+     - none yet (no ECO made)
+   * - 45
+     - The spares are RVT x1 cells, too slow for the tightest paths, and resizing them changes the base layers.
+     - low
+     - Stated with the spares: such a fix uses the logic's own cells.
+     - none yet (no ECO made)
+   * - 46
+     - Spares add to the tile's 68% utilization.
+     - medium
+     - The floorplan check gives the placed utilization with and without spares and holds it within one point of 68%.
+     - floorplan check, tile utilization
+   * - 47
+     - Tied clock pins could disturb the arrival and skew figures and the constraint checks.
+     - low
+     - None needed. The clock reports take registers on the traced clock, and sign-off's constraint and clock checks pass with the spares.
+     - sign-off ``constrained``, ``clocks``; flat timing
+   * - 48
+     - One tie cell drives every input of a set on a net under dont_touch, and the sets hold no tie-high or third inverter.
+     - low
+     - Sign-off's electrical limits pass on the tie nets. An input held at 1 takes one of the set's inverters.
+     - sign-off ``electrical``
+   * - 49
+     - Spare survival rested on the flow's behaviour: the unloaded buffer, the flip-flops without dont_touch, and the skip of grid points by their centre.
+     - low
+     - The routed check counts every set and cell at the final stage, and the floorplan and placement checks hold the sets' places.
+     - routed check, spare cells; sign-off ``placement``
 
 Findings that needed no change
 ------------------------------

@@ -157,12 +157,32 @@ the tile reached the final database with their masters and places unchanged.
 A cell of set K is named ``spare_K_`` followed by its role: ``nand2``,
 ``nor2``, ``inv_0``, ``inv_1``, ``buf``, ``aoi21``, ``oai21``, ``mux``,
 ``flop_0``, ``flop_1`` or ``tie``. The prefix is the flow setting
-``SPARE_PREFIX``, so an ECO's ``[frozen]`` exceptions can name every spare
-with ``spare_*``.
+``SPARE_PREFIX``, so an ECO's ``[frozen]`` exceptions can match the spares by
+name. An ECO connects spares by metal alone and keeps every spare's master and
+place, so its exceptions list by name only the spare cells and tie nets that
+it connects, and every other spare stays under the frozen check. The
+floorplan check lists every set with its place (section Checks), from which
+the set nearest a cell is found; in the top's coordinates a tile in rows 0
+and 1 is mirrored about x (MX).
+
+A spare flip-flop put to use is clocked from the nearest leaf net of the tree
+whose clock gate's enable suits the fix, or from any nearby leaf net with the
+set's ``AO22`` and an inverter feeding its output back while it must hold. It
+stays off the scan chains, so an ECO that uses one lowers the stuck-at
+coverage by that flip-flop's faults and must say so. The sets hold no
+tie-high cell: an input held at 1 takes one of the set's inverters on
+``spare_K_low``. The spares are RVT ``x1`` cells, and a faster or stronger
+cell changes the base layers, so a fix on a path with little slack is made
+with the logic's own cells instead. New wires to a spare are checked for
+antennas by the router and by sign-off, and a metal-only ECO mends a violation
+by a change of layer, since it can add no diode.
 
 The spares take sites like any cell, and the floorplan check counts them into
-the placed utilization, which it gives with and without them. In the first
-build with spares the tile places at 68.4% with them and 67.9% without.
+the placed utilization, which it gives with and without them. In the
+spare-cell trial the tile places at 68.4% with them and 67.9% without. Their
+share of 0.5 to 1% counts against the routed cell area of the level's own
+standard cells, without fill, decap and tap cells, as the routed check
+reports it.
 
 Clock tree and routing
 ~~~~~~~~~~~~~~~~~~~~~~
