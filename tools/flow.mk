@@ -123,13 +123,14 @@ define write_views
 mkdir -p build/$(1)/views
 printf 'set writing_views 1\nset clock_tree_built 1\nsource %s\n' $(CURDIR)/flow/constraints/mdet_$(1)_func.sdc > build/$(1)/views.sdc
 $(foreach corner,slow typical fast,$(call orfs_run,$(1),views.tcl,views_$(corner),CORNERS=$(corner) \
-		VIEWS_SOURCE=6_final VIEWS_SDC=$(CURDIR)/build/$(1)/views.sdc VIEWS_DIR=$(CURDIR)/build/$(1)/views) &&) true
+		VIEWS_SOURCE=6_final VIEWS_SDC=$(CURDIR)/build/$(1)/views.sdc VIEWS_DIR=$(CURDIR)/build/$(1)/views \
+		TIMER_SETTINGS_TCL=$(CURDIR)/tools/hooks/timer_settings.tcl) &&) true
 endef
 
 tile_views := build/tile/views
 tile_view_files := $(tile_views)/mdet_tile.lef $(addprefix $(tile_views)/mdet_tile_,SS.lib TT.lib FF.lib)
 
-$(tile_view_files) &: $(tile_results)/6_final.odb flow/scripts/views.tcl flow/constraints/mdet_tile_func.sdc
+$(tile_view_files) &: $(tile_results)/6_final.odb flow/scripts/views.tcl flow/constraints/mdet_tile_func.sdc tools/hooks/timer_settings.tcl
 	$(call write_views,tile)
 
 # top
@@ -191,7 +192,7 @@ $(top_results)/congestion.txt: $(top_results)/3_place.odb flow/scripts/congestio
 top_views := build/top/views
 top_view_files := $(top_views)/mdet_top.lef $(addprefix $(top_views)/mdet_top_,SS.lib TT.lib FF.lib)
 
-$(top_view_files) &: $(top_results)/6_final.odb flow/scripts/views.tcl flow/constraints/mdet_top_func.sdc
+$(top_view_files) &: $(top_results)/6_final.odb flow/scripts/views.tcl flow/constraints/mdet_top_func.sdc tools/hooks/timer_settings.tcl
 	$(call write_views,top)
 
 .PHONY: floorplan-tile place-tile cts-tile grt-tile route-tile final-tile views-tile congestion-tile
