@@ -291,10 +291,15 @@ power-groups: $(power_leakage)
 # Each run keeps build/signoff/NAME, where the top's run finds the tile's, and renews runs/signoff.csv.
 # SIGNOFF_RELEASE=1 makes the runs release runs, under which an open item fails. The command compares a release
 # run's figures with the record, so such a run writes none.
+# A release run writes to build/signoff-release/NAME, so that it can run beside the recording run of the same build,
+# whose folder the top's runs read for the tile. SIGNOFF_CHECKS is the count of checks that a run makes at once.
 SIGNOFF_RELEASE ?=
-signoff_run = mkdir -p build/signoff; \
-	$(SIGNOFF) run signoff/$(1).toml $(if $(SIGNOFF_RELEASE),--release,--record) -j 4 2>&1 | tee build/signoff/$(1).log; \
-	grep -q '^SIGNOFF PASS' build/signoff/$(1).log
+SIGNOFF_CHECKS ?= 4
+signoff_out = build/$(if $(SIGNOFF_RELEASE),signoff-release,signoff)
+signoff_run = mkdir -p $(signoff_out); \
+	$(SIGNOFF) run signoff/$(1).toml $(if $(SIGNOFF_RELEASE),--release --out $(signoff_out)/$(1),--record) -j $(SIGNOFF_CHECKS) 2>&1 \
+	  | tee $(signoff_out)/$(1).log; \
+	grep -q '^SIGNOFF PASS' $(signoff_out)/$(1).log
 
 .PHONY: signoff-tile signoff-top
 signoff-tile: final-tile
@@ -306,7 +311,8 @@ signoff-top: final-top
 # Sign-off from a clean checkout, outside CI: both levels to GDS with their views, both whole runs and the checks
 # that the command does not make. The steps run side by side in SIGNOFF_JOBS slots of make, each once the steps
 # whose files it reads have ended. Every step runs even after a failure, and the target fails if any step did.
-# Each tool keeps its own thread count: the router PNR_THREADS, sign-off 4 checks at once, timing sessions 1 to 4.
+# Each tool keeps its own thread count: the router PNR_THREADS, sign-off SIGNOFF_CHECKS checks at once, timing sessions
+# 1 to 4.
 SIGNOFF_JOBS ?= 4
 signoff_steps := final-tile views-tile final-top views-top handoff signoff-tile signoff-top flat-timing corner-reports power-groups \
 	check-floorplan check-routed scan latency fourstate resets formal
