@@ -17,6 +17,7 @@ GROUPS = {
     "logic": "other logic",
     "physical": "fill, decap and tap",
     "sram": "SRAMs",
+    "spare": "spare cells",
     "tiles": "tiles",
 }
 CLOCK_GROUPS = ("clock_tree", "clock_gates", "clock_delay")
@@ -38,6 +39,9 @@ PLAIN_LOGIC = re.compile(r"^(NAND|AND|NOR|OR|XNOR|XOR|AOI|AO|OAI|OA|A2O1A1|O2A1O
 HOLD_NAME = re.compile(r"^hold")
 CLOCK_NAME = re.compile(r"^(clkbuf_|clock_delay|sram_clock_|cfg_delay)")
 DELAY_NAME = re.compile(r"^(clock_delay|sram_clock_|cfg_delay)")
+# Spare cells are named by the prefix that the flow gives them (flow/scripts/spare_cells.tcl). A spare flip-flop's
+# clock pin is tied low by its own set's tie cell, and is the only clock pin that may end at a tie.
+SPARE_NAME = re.compile(r"^spare_")
 
 # The timer adds power in single precision, so its totals stand up to a few parts in 1e5 off a sum of its rows.
 RELATIVE_TOLERANCE = 1e-4
@@ -196,6 +200,7 @@ class Design:
         """Cells between the clock ports and every clock pin, traced up from the clock pins of the cells to find the
         ports, then down from the ports through buffers, inverters and clock gates."""
         roots = set()
+        self.spare_clock_pins = 0
         for (inst, pin), net in self.pin_net.items():
             if not self.is_clock_pin(inst, pin):
                 continue
@@ -203,6 +208,10 @@ class Design:
                 source = self.driver.get(net)
                 if source is None:
                     self.checks.fail("clock trace", f"net {net} to {inst}/{pin} has no driver")
+                    break
+                if (SPARE_NAME.match(inst) and source[0] != "PIN" and SPARE_NAME.match(source[0])
+                        and family(self.components[source[0]])[0] == "TIELO" and net == self.pin_net[(inst, pin)]):
+                    self.spare_clock_pins += 1
                     break
                 if source[0] == "PIN":
                     roots.add(source[1])
@@ -283,6 +292,8 @@ def classify(design, network, checks):
                 group = "clock_tree"
             if HOLD_NAME.match(inst):
                 checks.fail("classes", f"hold buffer {inst} is on the clock network")
+        elif SPARE_NAME.match(inst):
+            group = "spare"
         elif CLOCK_NAME.match(inst) or (kind and CLOCK_GATE.match(kind)):
             checks.fail("classes", f"{inst} ({master}) is named or built as a clock cell but is off the clock network")
             group = "logic"
@@ -508,7 +519,8 @@ def main():
     roots, network, sinks = design.clock_network()
     groups = classify(design, network, checks)
     checks.say(f"{design_name}: {len(components):,} instances in {args.def_file}; clock ports {', '.join(roots) or 'none'}; "
-               + ", ".join(f"{count:,} {label}" for label, count in sinks.items() if count))
+               + ", ".join(f"{count:,} {label}" for label, count in sinks.items() if count)
+               + f"; {design.spare_clock_pins:,} spare flip-flop clock pins tied low")
     checks.say()
 
     # power at TT
