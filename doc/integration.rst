@@ -9,10 +9,12 @@ its parasitics stop at the tile pins. Every instance ``g_tile[i].u_tile``
 takes the same netlist, views and parasitics.
 
 The figures below come from the clean builds of release 1.0 (route-14,
-``runs/release-1.0.rst``) and release 1.1 (route-17, ``runs/route-17.rst``);
-each table names its run or release, so that it can be refreshed alone when
-the layout changes. Where a table gives one release only, it is release 1.0's
-and the text says whether release 1.1 changed it. The text describes the
+``runs/release-1.0.rst``) and release 1.1 (route-17, ``runs/route-17.rst``),
+and where a table says so from route-18 (``runs/route-18.rst``), the first
+build of release 1.2, which is not yet released; each table names its run or
+release, so that it can be refreshed alone when the layout changes. Where a
+table gives one release only, it is release 1.0's and the text says whether a
+later release changed it. The text describes the
 current flow, whose clock structure changed after release 1.0 (Floorplan,
 power grid and clocking, section Clocking).
 
@@ -241,35 +243,44 @@ top, ``clk_cfg``            597.7 / 389.8    416.7 / 273.8    313.0 / 207.7
 tile, ``clk_core``          178.6 / 178.3    127.4 / 127.2    98.8 / 98.7
 ==========================  ===============  ===============  ===============
 
+On route-18 the tile's insertion delay is 160.5 / 114.9 / 89.7 ps (SS / TT /
+FF, its whole recording run), 17.8 ps lower at SS than in release 1.1: the
+spare cells moved the tile's placement and with it the tree
+(``runs/spare-cells.rst``). The top's figures of route-18 were not measured,
+since its whole run was stopped; flat timing gives its registers' arrivals
+(below).
+
 The comments of the delivered constraints give the same arrivals as computed
 with the delivered SPEF, which at the top are 8 to 15 ps lower, because
 sign-off extracts the layout again.
 
 The tile's timing models give its insertion delay at its clock pin as a table
 over the input slew. At zero slew, rising edge (route-14 views of release 1.0,
-route-17 views of release 1.1, ``build/tile/views``):
+route-17 views of release 1.1, route-18 views,
+``build/tile/views``):
 
-==========================  ===================  ===================  ===================
-Tile clock tree path (ps)   SS (1.0 / 1.1)       TT (1.0 / 1.1)       FF (1.0 / 1.1)
-==========================  ===================  ===================  ===================
-minimum                     156.3 / 155.5        111.1 / 110.4        85.6 / 85.3
-maximum                     183.3 / 183.3        131.2 / 131.1        102.0 / 102.3
-==========================  ===================  ===================  ===================
+==========================  =======================  =======================  =======================
+Tile clock tree path (ps)   SS (1.0 / 1.1 / 18)      TT (1.0 / 1.1 / 18)      FF (1.0 / 1.1 / 18)
+==========================  =======================  =======================  =======================
+minimum                     156.3 / 155.5 / 127.3    111.1 / 110.4 / 93.0     85.6 / 85.3 / 73.9
+maximum                     183.3 / 183.3 / 159.2    131.2 / 131.1 / 116.6    102.0 / 102.3 / 92.8
+==========================  =======================  =======================  =======================
 
 The arrival of ``clk_core`` at the sixteen tile clock pins spreads as below
 (top timed with the tile's models and the final SPEF, ``make corner-reports``),
-release 1.0 (route-14) / release 1.1 (route-17). In release 1.1 the pins hang
-on their own tree from the clock port and lead the top's registers:
+release 1.0 (route-14) / release 1.1 (route-17) / route-18.
+From release 1.1 on the pins hang on their own tree from the clock port and
+lead the top's registers:
 
-==============================  ===============  ===============  ===============
-Tile clock pins (ps)            SS               TT               FF
-==============================  ===============  ===============  ===============
-earliest, tree's own            351.9 / 161.2    257.4 / 129.7    202.8 / 111.7
-latest, tree's own              403.5 / 191.2    296.6 / 157.1    233.7 / 137.5
-spread, tree's own              51.6 / 30.0      39.2 / 27.4      30.9 / 25.8
-earliest with early derate      334.4 / 153.2    244.5 / 123.2    192.6 / 106.1
-latest with late derate         423.7 / 200.8    311.4 / 164.9    245.4 / 144.4
-==============================  ===============  ===============  ===============
+==============================  =======================  =======================  =======================
+Tile clock pins (ps)            SS                       TT                       FF
+==============================  =======================  =======================  =======================
+earliest, tree's own            351.9 / 161.2 / 166.5    257.4 / 129.7 / 133.6    202.8 / 111.7 / 114.8
+latest, tree's own              403.5 / 191.2 / 200.4    296.6 / 157.1 / 165.5    233.7 / 137.5 / 145.9
+spread, tree's own              51.6 / 30.0 / 33.9       39.2 / 27.4 / 31.9       30.9 / 25.8 / 31.1
+earliest with early derate      334.4 / 153.2 / 158.2    244.5 / 123.2 / 126.9    192.6 / 106.1 / 109.1
+latest with late derate         423.7 / 200.8 / 210.5    311.4 / 164.9 / 173.8    245.4 / 144.4 / 153.2
+==============================  =======================  =======================  =======================
 
 The registers of both levels then arrive within the skew below, measured flat
 across the top and the sixteen tiles as the tree's own arrivals at every
@@ -301,6 +312,22 @@ skew over all                      69.3        57.9        50.3
 spread with the derates            104.8       85.0        72.7
 =================================  ==========  ==========  ==========
 
+On route-18 (flat timing on sign-off's extraction, ``runs/route-18.rst``) the
+registers arrive as below. The spread with the derates at SS is over the
+120 ps that the block allows, so route-18 is not released:
+
+=================================  ==========  ==========  ==========
+Clock arrival (ps), route-18       SS          TT          FF
+=================================  ==========  ==========  ==========
+top registers, mean                374.6       283.7       232.7
+tile registers, mean               339.8       263.8       220.2
+SRAM clock pins, mean              387.5       295.3       243.2
+``clk_cfg`` registers              396.7 to    277.9 to    209.6 to
+                                   408.7       286.0       216.0
+skew over all                      99.3        72.5        58.8
+spread with the derates            134.1       99.1        80.8
+=================================  ==========  ==========  ==========
+
 Stall and broadcast
 -------------------
 
@@ -321,6 +348,22 @@ shift  stall       hold        +181.5 / +253.0      +125.4 / +176.8      +88.8 /
 shift  broadcast   setup       +9,315.1 / +9,330.0  +9,525.6 / +9,535.1  +9,639.9 / +9,640.6
 shift  broadcast   hold        +115.7 / +135.2      +71.7 / +87.5        +42.2 / +59.3
 =====  ==========  ==========  ===================  ===================  ===================
+
+Route-18 timed on sign-off's extraction (``make flat-timing``, which reads
+the parasitics of each level's whole sign-off run, ``runs/route-18.rst``):
+
+=====  ==========  ==========  ==========  ==========  ==========
+Mode   Path        Check       SS          TT          FF
+=====  ==========  ==========  ==========  ==========  ==========
+func   stall       setup       +84.0       +257.5      +354.2
+func   stall       hold        +278.6      +183.7      +132.8
+func   broadcast   setup       +76.6       +281.4      +381.5
+func   broadcast   hold        +177.2      +106.4      +62.7
+shift  stall       setup       +9,343.3    +9,516.8    +9,613.5
+shift  stall       hold        +278.6      +183.7      +132.8
+shift  broadcast   setup       +9,335.8    +9,540.7    +9,640.8
+shift  broadcast   hold        +177.2      +106.4      +62.7
+=====  ==========  ==========  ==========  ==========  ==========
 
 Resets
 ------
@@ -412,13 +455,17 @@ because the block's static drop is computed for them. Of the 3% of static drop
 allowed on each rail, the tile's share is 0.6% and the top's 2.4%, since the
 drops of the two levels add. Sign-off measured:
 
-=====  ==========  ==================================  ==========
+=====  ==========  ==================================  ==================================
 Level  Share       Static drop at TT                   Run
-=====  ==========  ==================================  ==========
-tile   0.6%        0.39% (2.7 mV)                      release
-top    2.4%        ``VDD`` 2.22% (15.6 mV), ``VSS``    release
+=====  ==========  ==================================  ==================================
+tile   0.6%        0.39% (2.7 mV)                      release 1.0
+top    2.4%        ``VDD`` 2.22% (15.6 mV), ``VSS``    release 1.0
                    1.53% (10.7 mV)
-=====  ==========  ==================================  ==========
+tile   0.6%        0.43% (3.0 mV)                      route-18, whole recording run
+top    2.4%        ``VDD`` 2.22% (15.5 mV), ``VSS``    route-18, the ``ir`` check of the
+                   1.47% (10.3 mV)                     whole recording run, from its logs
+                                                       (the run was stopped later)
+=====  ==========  ==================================  ==================================
 
 The top's figures are estimates, because the SRAMs' currents rest on their
 typical-only views (see SRAMs).
@@ -431,15 +478,20 @@ Sign-off computes the power at TT on the sustained workload of the testbench
 the tile's own run and the SRAMs with what their Liberty views give, so the
 SRAMs' share and the total are estimates.
 
-===================================  ============  ============
-Part, power at TT (mW)               Release 1.0   Release 1.1
-===================================  ============  ============
-16 tiles                             197.2         194.1
-one tile                             12.33         12.13
-five SRAMs (estimate)                39.9          39.9
-top's own cells                      39.9          44.8
-total (estimate)                     277.0         278.8
-===================================  ============  ============
+===================================  ============  ============  ============
+Part, power at TT (mW)               Release 1.0   Release 1.1   Route-18
+===================================  ============  ============  ============
+16 tiles                             197.2         194.1         193.4
+one tile                             12.33         12.13         12.09
+five SRAMs (estimate)                39.9          39.9          39.9
+top's own cells                      39.9          44.8          41.5
+total (estimate)                     277.0         278.8         274.8
+===================================  ============  ============  ============
+
+Route-18's figures come from the tile's whole recording run and from the
+top's run of the checks that hold the record's figures, power among them
+(``make power-groups`` on that run, ``runs/route-18.rst``). The spare cells
+draw no dynamic power, since their inputs are tied.
 
 Leakage does not depend on the workload. At each corner, from the Liberty
 views of the cells and SRAMs (routed netlists, ``make corner-reports``, one
@@ -465,6 +517,19 @@ one tile                             0.146       0.018       0.011
 top's own cells and five SRAMs       1.05        0.70        0.68
 (estimate)
 whole block (estimate)               3.39        0.98        0.85
+===================================  ==========  ==========  ==========
+
+Route-18 (``make power-groups``, one corner a session):
+
+===================================  ==========  ==========  ==========
+Leakage (mW), route-18               SS          TT          FF
+===================================  ==========  ==========  ==========
+one tile                             0.140       0.017       0.010
+16 tiles                             2.24        0.27        0.17
+top's own cells and five SRAMs       1.01        0.69        0.67
+(estimate)
+whole block (estimate)               3.25        0.96        0.84
+of which the spare cells             0.0042      0.0004      0.0003
 ===================================  ==========  ==========  ==========
 
 The SRAMs' leakage is that of their typical view at every corner.
@@ -609,6 +674,41 @@ the same way. The lines below are taken from the top's file of route-14:
    343 tile g_tile[0].u_tile mdet_tile clk_core clk_core rise no tile_chain 0 length 1854 description mdet_tile_chains.txt
    344 gate scan_out_gate_0 AND2x2_ASAP7_75t_R - - - no
    end chain 0
+
+Spare cells
+-----------
+
+Both levels hold sets of spare cells for a later functional ECO by metal
+alone (Floorplan, power grid and clocking, sections Tile, Spare cells and
+Top, Spare cells). Every set has the same 11 RVT cells: one ``NAND2x1``,
+one ``NOR2x1``, two ``INVx1``, one ``BUFx2``, one ``AOI21x1``, one
+``OAI21x1``, one ``AO22x1`` that serves as a two-input mux with an inverter
+on its select, two ``DFFHQNx1`` and one ``TIELOx1``, 1.327 um2 in one row.
+The tie cell drives every input of its set, and every output is open. The
+cells of set K are named ``spare_K_`` with their role, and the tie net
+``spare_K_low``. The flip-flops have no scan pins and are on no chain.
+
+=====  ================================  =====  =====  ===========  ============  ==============
+Level  Grid of set centres (um)          Sets   Cells  Area (um2)   Share of the  Nearest set,
+                                                                    level's cell  farthest logic
+                                                                    area          cell (limit)
+=====  ================================  =====  =====  ===========  ============  ==============
+tile   16 x 18 from (9, 10), 4 x 4       16     176    21.2         0.65%         19.1 um (20)
+top    30 x 30 through (388, 185.76),    58     638    77.0         0.88%         45.0 um (50)
+       where the rows hold logic
+=====  ================================  =====  =====  ===========  ============  ==============
+
+The figures are those of route-18 (``make check-routed`` and
+``make check-floorplan``). With the spares the tile places at 68.4% of its
+core, and at 67.9% without them.
+
+The share counts against the routed cells of the level's own netlist without
+fill, decap and tap cells, and the distance runs from a logic cell's centre
+to the farthest cell of its nearest full set. ``make check-floorplan`` holds
+both and lists the sets of each level with their places in
+``build/checks/floorplan/spare_sets_tile.txt`` and ``spare_sets_top.txt``.
+The tiles in rows 0 and 1 of the top are mirrored about x (MX), which an ECO
+in the top's coordinates must apply to a tile's set map.
 
 Status at hand-off
 ------------------

@@ -60,9 +60,11 @@ Record                        Decision
                               parasitics
 ``clock-tree-1.2.rst``        the top's gate copies without ``BUFx24`` roots, for power
 ``spare-cells.rst``           spare cells at both levels, first build and checks
-``route-18.rst``              release 1.2: the clean ``make signoff`` with its steps side
-                              by side
+``route-18.rst``              first build of release 1.2 by the one target
+                              ``make signoff``; flat timing on sign-off's extraction
+                              fails its spread at SS, so it is not released
 ``signoff.csv``               the sign-off record of both levels, written by
                               ``signoff run ... --record`` in the whole runs of
-                              the release; not edited by hand
+                              the release; not edited by hand. It holds release
+                              1.1's record, since route-18 is not released
 ============================  ==========================================================

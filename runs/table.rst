@@ -33,14 +33,19 @@ route-16, tile              tile   GDS        +14.5     0           +9.6       n
 route-16, top               top    GDS        -5.3      -14.2       +9.3       not run   0           8,693
 route-17, tile              tile   GDS        +14.5     0           +9.6       not run   0           3,253
 route-17, top               top    GDS        +3.9      0           +10.6      not run   0           8,698
+route-18, tile              tile   GDS        +10.0     0           +9.0       not run   0           3,257
+route-18, top               top    GDS        +10.0     0           +9.7       not run   0           8,738
 ==========================  =====  =========  ========  ==========  =========  ========  ==========  ==========
 
 Runs tile-68, groups and route-14 are recorded in ``clock-structure.rst``, and
 route-15 in ``route-15.rst``, whose top fails sign-off's slew check, and
 route-16 in ``route-16.rst``, whose top misses sign-off's setup by 5.3 ps.
-The current flow is route-17, release 1.1 (``route-17.rst``); release 1.0 is
-route-14, whose whole sign-off runs are those of its release run
-(``release-1.0.rst``). Routes 2 to 12 of the top
+The current flow is route-18, release 1.2 (``route-18.rst``); release 1.1 is
+route-17 (``route-17.rst``) and release 1.0 is route-14, whose whole sign-off runs are those of its release run
+(``release-1.0.rst``). Route-18's
+tile figures come from the whole recording run, and its top's slack from
+a sign-off run of the checks that hold the record's figures, since the top's
+whole run had not ended. Routes 2 to 12 of the top
 are in ``top-closure.rst`` and ``top-route.rst`` with their figures. The rows
 of run ``groups`` give the flow's own routed slack, because no whole sign-off
 run was made on it.
@@ -67,4 +72,6 @@ route-16, tile              +26.1     21,972    71.1%        6.7%   598         
 route-16, top               +23.8     59,703    54.6%        5.3%   4,406         373.6 (4.3%)
 route-17, tile              +26.1     21,972    71.1%        6.7%   598           58.0 (1.8%)
 route-17, top               +27.7     59,799    54.6%        6.0%   4,502         378.6 (4.4%)
+route-18, tile              +27.7     22,139    71.2%        6.1%   597           54.1 (1.7%)
+route-18, top               +26.5     61,592    54.6%        5.6%   5,503         474.8 (5.4%)
 ==========================  ========  ========  ===========  =====  ============  ================

@@ -9,18 +9,60 @@ pair-metric tile `mdet_tile`, with two metric lanes per tile (`LANES = 2`).
 
 ![Top level as placed: the 4 x 4 tile array with its spine, the west SRAM stack, the LLR SRAMs and the south-east keep-out](doc/images/top_placed.png)
 
-**Release 1.1 is the signed-off release.** It is route-17 at commit
-`ddb2558`: in a clean clone of that commit both levels end in `SIGNOFF PASS`
-in their recording runs and again in their release-bar runs
-(`signoff run ... --release`), with flat timing, the corner reports and the
-project's own checks passing (`runs/route-17.rst`). Release 1.1 recovers
-the clock and repair cost of release 1.0 without changing the RTL, the
-outlines, the pins or the keep-out: the top's registers on a shallow LVT
-tree, the tiles' clock pins on a tree of their own that leads them by the
-tile's insertion delay, the scan chains ordered after the tree, and a
-threshold recovery stage on the routed database of each level. Release 1.0 is
-route-14 at commit `d1347d5` (`runs/release-1.0.rst`) and stays buildable
-from its commit. The RTL is frozen at commit `e193b6a`.
+**Release 1.1 is the signed-off release**: route-17 at commit `ddb2558`,
+whose two levels end in `SIGNOFF PASS` in their recording and release-bar
+runs (`runs/route-17.rst`). Release 1.0 is route-14 at commit `d1347d5`
+(`runs/release-1.0.rst`); both stay buildable from their commits. The RTL is
+frozen at commit `e193b6a`.
+
+**Release 1.2 is not yet made.** Its first candidate is route-18, the
+layout of commit `cbe3148` (`runs/route-18.rst`). It keeps the RTL, the
+outlines, the pins and the keep-out of release 1.1 and adds sign-off
+correlation and ECO readiness: the flow times its routed levels on the
+extraction that sign-off makes, so its last report equals sign-off's and the
+top aims at 10 ps of setup like the tile; flat timing reads sign-off's
+extraction; spare cells stand at both levels; and the top's gate copies lose
+their `BUFx24` roots, which takes the power under release 1.0's. In a clean
+clone of that commit, the one target `make signoff` built both levels from
+an empty `build/`, and the tile ended in `SIGNOFF PASS` in its recording and
+release-bar runs. At the top, a run of the checks that hold the record's
+figures passed, and the whole recording run passed 25 checks before it was
+stopped in its DRC deck, whose 358 windows take about five hours on this
+machine. Flat timing on sign-off's extraction then showed the clock spread
+with the derates at 134.1 ps at SS, over the 120 ps allowed, so route-18 is
+not released and the top's tree is to be balanced again (Open items).
+
+## Release 1.2 against release 1.1
+
+Release 1.2's figures come from route-18 (`runs/route-18.rst`): the tile's
+from its whole recording run, the top's slack and power from a sign-off run
+of the checks that hold the record's figures, flat timing from sign-off's
+extraction of the whole runs of the same build.
+
+| Figure | Release 1.1, `ddb2558` | Route-18, `cbe3148` | Aim |
+|---|---|---|---|
+| Flat timing | on the router's parasitics; setup between registers +10.1 ps at SS | on sign-off's extraction: func setup +3.7 / +93.8 / +131.8 ps, hold +26.5 / +16.2 / +10.0 ps (SS / TT / FF); shift setup +4,191.1 / +4,266.0 / +4,307.3 ps, hold +26.5 / +16.2 / +9.7 ps | setup and hold met everywhere: met |
+| Flow minus sign-off, worst slack | top setup +16.1 ps at SS | tile and top 0.0 ps in setup at SS, TT and FF and in hold at SS and FF (func; at the top the shift mode's hold at FF is 0.3 ps lower) | within 2 ps: met |
+| Top's routed setup aim | 20 ps | 10 ps, as the tile | 10 ps: met |
+| Spare cells | none | tile 16 sets, 21.2 um2 (0.65%); top 58 sets, 77.0 um2 (0.88%); every logic cell within 19.1 um (tile) and 45.0 um (top) of a full set | 0.5 to 1%, about 20 um and 50 um: met |
+| Power at TT on the workload (estimate) | 278.8 mW (tiles 194.1, SRAMs 39.9, top cells 44.8) | 274.8 mW (tiles 193.4, SRAMs 39.9, top cells 41.5) | below 277.0 mW: met |
+| Top registers, mean clock arrival at SS (flat) | 358.9 ps | 374.6 ps | at most 400 ps: met |
+| Skew across both levels, SS / TT / FF; spread with the derates at SS | 69.3 / 57.9 / 50.3 ps; 104.8 ps | 99.3 / 72.5 / 58.8 ps; 134.1 ps | at most 120 ps: skew met, spread **missed** |
+| Hold buffers, whole block, share of cell area | 2.15% (tile 1.78%, top 4.35%) | 2.20% (tile 1.66%, top 5.43%) | at most 2.5%: met |
+| Leakage of the whole block at SS (estimate) | 3.39 mW | 3.25 mW, of which the spare cells 0.004 mW | no higher: met |
+| SLVT share, whole block | 6.6% | 6.0% | at most 25%: met |
+| Stall / broadcast setup, flat, SS | +63.7 / +70.7 ps (router's parasitics) | +84.0 / +76.6 ps (sign-off's extraction) | met |
+| `make signoff` | steps started by hand | one target, steps side by side in 4 slots; its first run failed for memory, its second was stopped in the top's DRC deck (`runs/route-18.rst`) | one target: made, no clean pass yet |
+| Sign-off | both levels `SIGNOFF PASS`, also under the release bars | tile `SIGNOFF PASS` in its recording and release-bar runs; top not signed off | both pass: **open** |
+
+Route-18 is not a release: flat timing on sign-off's extraction fails its
+spread check at SS, so `make flat-timing` and with it `make signoff` fail on
+it. The tiles' registers now come 34.8 ps before the top's at SS (tile mean
+339.8 ps, top mean 374.6 ps), against 4.4 ps in release 1.1: the spare cells
+took the tile's insertion delay down by 17.8 ps, and the top's smaller
+register tree took its registers 15.7 ps later, while the tiles' clock pins
+hang on an unchanged tree of their own, and the count of trunk stages that
+sets the lead (two) was chosen on route-17 (Open items).
 
 ## Release 1.1 against release 1.0
 
@@ -105,6 +147,11 @@ column registers into the tiles, has 28.2 ps less setup at SS than in release
 | shift | broadcast | setup | +9,315.1 / +9,330.0 | +9,525.6 / +9,535.1 | +9,639.9 / +9,640.6 |
 | shift | broadcast | hold | +115.7 / +135.2 | +71.7 / +87.5 | +42.2 / +59.3 |
 
+On route-18, timed on sign-off's extraction, the stall has setup +84.0 /
++257.5 / +354.2 ps and hold +278.6 / +183.7 / +132.8 ps at SS / TT / FF in
+the func mode, and the broadcast word setup +76.6 / +281.4 / +381.5 ps and
+hold +177.2 / +106.4 / +62.7 ps (`runs/route-18.rst`, section Flat timing).
+
 ## RTL freeze and outlines
 
 The RTL is frozen at commit `e193b6a`. Since then only the testbench, the
@@ -148,12 +195,24 @@ levels' netlists with their RTL, and ends with `N passed, N failed`.
 
 Outside CI, `make signoff` builds both levels with their views and hand-off
 files, runs the whole sign-off of the tile and then of the top with
-`--record`, flat timing, the corner reports, the power by group and the
-floorplan, routed, scan, latency, four-state, reset and formal checks, and
-ends with one line per step.
-It goes on past a failed step and fails unless every step passes and both runs
-end in `SIGNOFF PASS`. With `SIGNOFF_RELEASE=1` the whole runs are release runs,
-which compare their figures with the record instead of writing it.
+`--record`, flat timing on sign-off's extraction, the corner reports, the
+power by group and the floorplan, routed, scan, latency, four-state, reset and
+formal checks. Make runs these steps side by side in `SIGNOFF_JOBS` slots
+(default 4), each once the steps whose files it reads have ended, with a
+pinned thread count for each tool: the router at `PNR_THREADS`, each sign-off
+run at `SIGNOFF_CHECKS` checks at once, the flat sessions two at a time. Each step's log is
+in `build/signoff/steps/`, and `summary.txt` there ends with one line per
+step, giving its result, its start and its length, and the wall time of the
+whole target. The target goes on past a failed step and fails unless every
+step passes and both runs end in `SIGNOFF PASS`. With `SIGNOFF_RELEASE=1` the
+whole runs are release runs, which compare their figures with the record in
+`runs/signoff.csv` instead of writing it, and keep their files in
+`build/signoff-release/`, so that `make signoff-top SIGNOFF_RELEASE=1` can
+run beside the recording run of the same build. `SIGNOFF_CHECKS` (default 4)
+is the count of checks that each sign-off run makes at once. `make
+flat-timing` reads sign-off's extraction from the whole runs of the same
+build; `FLAT_PARASITICS=flow` makes it read the router's instead, into
+`build/flat/flow/`.
 `make handoff` collects the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
 and stand-alone constraints of each mode for both levels, with the scan chain
 descriptions, in `build/handoff/` (Integration notes). `make hold-report`
@@ -168,42 +227,61 @@ files.
 
 ## Open items
 
-`signoff/pending` is empty. What release 1.1 leaves open, with its figure and
-cause:
+`signoff/pending` is empty. Release 1.1 is the signed-off release. What the
+first build of release 1.2 (route-18) leaves open, with its figure and cause:
 
-* Power at TT on the workload is 278.8 mW against release 1.0's 277.0 mW
-  (estimate), where release 1.1 aimed lower; two attempts were made. With the
-  top's LVT buffers in the tile's tree, route-15 drew 294.0 mW (each tile's
-  clock network 3.73 mW); with the tree builder's own buffers again the tiles
-  draw 12.13 mW each, 3.1 mW less in all than in release 1.0, but the top's
-  own cells draw 44.8 mW against 39.9 mW: the buffers and inverters of its
-  clock tree take 13.2 mW against 8.9 mW, with its LVT tree, `BUFx24` root,
-  two trunk stages and the tiles' own tree (`runs/power-baseline.rst`).
-  The registers' mean arrival at SS, 358.9 ps, leaves 41 ps under the aim of
-  400 ps, which smaller buffers in the top's tree could spend; that is the
-  next step (`runs/route-17.rst`).
-* Sign-off reads the top's setup up to 16 ps worse than the flow: the flow
-  aims at 20 ps at the top and sign-off gives +3.9 ps at SS. Route-16, with
-  the flow aiming at 10 ps, missed by 5.3 ps (`runs/route-16.rst`). The causes
-  measured on route-13 (`runs/flow-signoff-gap.rst`) were not traced again on
-  these paths.
-* Flat timing reads the flow's parasitics, so its setup figures (paths
-  between registers +10.1 ps at SS) may be better than sign-off's extraction
-  would give by up to the gap above. A flat run on sign-off's SPEF was not made.
-* The stall's setup at SS fell from +91.9 ps (release 1.0) to +63.7 ps: the
-  tiles' registers now come 4.4 ps before the top's, against 16.2 ps after.
-  The broadcast word's rose from +55.8 to +70.7 ps.
-* The count of trunk stages (two) was chosen at the tree stage from a trial
-  with two and three, not from routed figures.
+* The clock spread across both levels with the derates is 134.1 ps at SS in
+  flat timing on sign-off's extraction, over the 120 ps allowed (release 1.1:
+  104.8 ps), so flat timing and `make signoff` fail on route-18. The tiles'
+  registers come 34.8 ps before the top's at SS (mean 339.8 against
+  374.6 ps): the spare cells lowered the tile's insertion delay by 17.8 ps
+  and the top's smaller register tree made its registers 15.7 ps later,
+  while the tiles' clock pins keep their own tree and the two trunk stages
+  chosen on route-17. The flow computes the tile pins' aim but does not
+  balance them to it; it has to (`runs/route-18.rst`, section Flat timing).
+* Release 1.1's power at TT on the workload, 278.8 mW, stays above release
+  1.0's 277.0 mW (estimate). Route-18, the third attempt, draws 274.8 mW:
+  the top's own cells 41.5 mW against 44.8 mW, with its register tree built
+  from `BUFx12f` and smaller LVT buffers (`runs/clock-tree-1.2.rst`). A
+  release 1.2 that balances the tiles' clock pins again must keep it under
+  277.0 mW.
+* The top's whole recording run did not end: on this machine its DRC deck
+  judged 94 of its 358 windows in about 80 minutes, four at a time, so a
+  whole top run takes about six hours here. Its release-bar run did not end
+  either. Both are to be made on the next build.
+
+* The router's routed repair still extracts by itself between its rounds, so
+  the repair judges each round on the router's parasitics, and only the steps
+  after it (the threshold recovery, the clock gates' enables and the routed
+  report) time on sign-off's extraction (`runs/flow-signoff-gap-1.2.rst`).
+  The last report equals sign-off's; the repair's own aim is still met only
+  through the recovery's speed-up of the endpoints under the aim.
+* The hold buffers at the top rose from 4.35% of its cell area (release 1.1)
+  to 5.43% (5,503 buffers); the whole block stays at 2.20%. The cause was not
+  traced.
+* Each clock pin's minimum period in the tile's views is the tile's own least
+  period as the timer reports it, written over the timing model's figure,
+  which counted the derates on the clock path that launch and capture share
+  (730.72 ps written for 740.07 ps at SS, `runs/route-18.rst`).
+* The spare flip-flops have no scan pins and are on no chain, so an ECO that
+  uses one leaves it out of scan. No functional ECO was made with the spares;
+  their use is described in the integration notes (section Spare cells). The
+  floorplan check's distance rule would not catch the loss of a single inner
+  set of the tile, whose cells then still lie within 20 um of a neighbouring
+  set; its count of sets does.
+* The delivered constraints count port delays from one register at all three
+  corners, so they differ from the flow's at a port: by up to 0.81 ps on
+  route-18 (tolerance of the hand-off check 5 ps).
+* Flat timing holds a sign-off SPEF as stale by its date against the netlist,
+  not by its content.
 * The threshold recovery keeps the top's cells on the paths into and out of
-  the tiles and on its port paths (14,337 cells on route-17), since sign-off
-  and flat timing read those paths worse than the top's flow.
+  the tiles and on its port paths, since flat timing reads those paths worse
+  than the top's flow.
 * The kit's delay cells stay barred from hold repair: freed on route-15, they
   saved 8.7% of the top's hold-buffer area, but the repair also took them for
   the tile's output buffers, which failed the top's slew check.
-* The delivered constraints count port delays from one register at all three
-  corners, so they differ from the flow's at a port: by up to 0.84 ps on
-  route-17 and 4.81 ps on route-15 (tolerance of the hand-off check 5 ps).
+* The count of trunk stages (two) was chosen at the tree stage from a trial
+  with two and three, not from routed figures.
 * The DRC deck at the top runs on a sample of windows. The SRAMs have
   typical-only views, so the top's timing, power and static drop are
   estimates where they rest on them.
