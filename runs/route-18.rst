@@ -202,6 +202,44 @@ chosen on route-17. ``flow/scripts/cts_repair.tcl`` computes the tile pins'
 aim from the tile's insertion delay but only prints it; nothing in the flow
 balances the tile pins against it. @@TRIAL
 
+Trial with one trunk stage
+--------------------------
+
+On route-18's build, the top was taken again from its tree stage with one
+trunk stage at the registers' root instead of two (``CLOCK_TRUNK_STAGES=1``
+on make's command line, nothing committed), to the final database, and timed
+flat at SS in the func mode on the flow's parasitics, which are OpenROAD's
+extraction with sign-off's rules (``make flat-timing
+FLAT_PARASITICS=flow``). No sign-off run was made on it.
+
+===================================  ==========  ==========
+Figure, func, SS                     Route-18    One stage
+===================================  ==========  ==========
+top registers, mean arrival (ps)     374.6       349.9
+tile registers, mean arrival (ps)    339.8       338.7
+SRAM clock pins, mean arrival (ps)   387.5       362.5
+skew over all (ps)                   99.3        79.7
+spread with the derates (ps)         134.1       113.5
+setup between registers (ps)         +3.7        +4.2
+setup from inputs (ps)               +25.4       **-3.5**
+stall / broadcast setup (ps)         +84.0 /     +82.4 /
+                                     +76.6       +97.1
+hold, worst (ps)                     +26.5       +27.7
+top's routed report: setup, hold     +10.0,      +9.9,
+SS / FF (ps)                         +26.5 /     +33.4 /
+                                     +10.1       +10.3
+top's hold buffers                   5,503       4,802
+                                     (5.43%)     (4.62%)
+top's SLVT cells                     3,437       2,960
+===================================  ==========  ==========
+
+One stage brings the spread under 120 ps with 6.5 ps to spare and takes 701
+hold buffers off the top, but flat timing then misses setup by 3.5 ps
+(TNS -7.0 ps) from the input ``llr_ready`` to the LLR buffer's entry
+registers, a path that the top alone meets, since its port budgets count
+from its registers' mean arrival. That path and the tile pins' balance are
+the next build's work; the stage count is not yet changed in the flow.
+
 Power
 -----
 

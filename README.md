@@ -239,6 +239,9 @@ first build of release 1.2 (route-18) leaves open, with its figure and cause:
   while the tiles' clock pins keep their own tree and the two trunk stages
   chosen on route-17. The flow computes the tile pins' aim but does not
   balance them to it; it has to (`runs/route-18.rst`, section Flat timing).
+  A trial with one trunk stage gave a spread of 113.5 ps and 4.62% hold
+  buffers at the top, but missed flat setup by 3.5 ps from the input
+  `llr_ready` (section Trial with one trunk stage).
 * Release 1.1's power at TT on the workload, 278.8 mW, stays above release
   1.0's 277.0 mW (estimate). Route-18, the third attempt, draws 274.8 mW:
   the top's own cells 41.5 mW against 44.8 mW, with its register tree built
