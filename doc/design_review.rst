@@ -50,7 +50,7 @@ requirements and the floorplan document alone.
    * - 6
      - Carrier recovery keeps sending while the LLR port is held. An 8-entry FIFO of side bits per pair overflows at the ninth pair and falls out of step with the symbol SRAM, or, if its fullness lowers ``sym_ready``, only 8 of 512 words are usable and a bank that swaps when full never swaps.
      - high
-     - The FIFO holds only block changes, each with its pair's sequence number. ``sym_ready`` falls when it is full. Banks swap whenever the drain bank is empty and the fill bank is not.
+     - The FIFO holds only block changes, each with its pair's sequence number. ``sym_ready`` falls while 7 or more block changes are pending (interface specification, section Symbol pairs), so the 8 entries never overflow. Banks swap whenever the drain bank is empty and the fill bank is not.
      - ``backpressure``
    * - 7
      - Blocks change every five pairs. The load of the block after next starts at the swap and overwrites the tiles' table and the front-end set while pairs of the previous block still read them.

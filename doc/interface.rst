@@ -68,9 +68,12 @@ Bits         Field
 
 Each pair is detected with its own order code and block index, so the order
 may change inside a frame. The buffer holds up to 512 pairs (two banks of 256)
-and up to 8 pending block changes. ``sym_ready`` is 0 in reset, while 256 pairs wait in the fill bank and
-the drain bank is not empty, and while 7 or more block changes are pending.
-A pair can be read by the detector from the second cycle after its transfer.
+and up to 7 pending block changes. A pair whose block index differs from the
+previous pair's, and the first pair after reset, is a pending block change
+from its transfer until it is read. ``sym_ready`` is 0 in reset, while 256
+pairs wait in the fill bank and the drain bank is not empty, and while 7 or
+more block changes are pending. A pair transferred at edge t can be read from
+the cycle that begins at edge t + 2.
 Pairs are detected and their LLR words leave in the order of their transfer.
 Bank swaps are not visible at the ports.
 
@@ -111,6 +114,8 @@ word 2       weight table of antenna 2
 word 3       not read
 ===========  ===============================================================
 
+Bits that the table does not name are not read.
+
 ``chan_ready`` is 0 in reset and in the cycles in which a block load reads the
 channel SRAM: at most three span cycles per load, plus one before them, and
 longer while the stall is set, because the load advances only with the span.
@@ -119,8 +124,9 @@ A load has priority over a beat.
 Outcome of an update to a block in use: the update changes only the SRAM.
 Pairs keep using the copy loaded before, and the new contents are used from
 the next load of that block, which happens when a pair names the block after a
-pair that named another. An update that arrives while its block is being
-loaded may or may not be in that load; the order is free.
+pair that named another. A load takes every update accepted before the
+transfer of the pair that causes it. An update accepted later may or may not
+be in it, word by word. The order is free.
 
 LLR words
 ---------
@@ -172,14 +178,19 @@ Address  Name          Type  Reset       Content
 The counters wrap at 2^32 and read 0 while the core is in reset. The register
 file takes one write (address and data, in either order or together) and one
 read at a time. A write and a read accepted in the same ``clk_cfg`` cycle
-proceed independently. When they name the same register the read returns the
-value from before the write.
+proceed independently. A write takes effect at the edge that accepts the later
+of its address and data. A read accepted at or before the edge at which a
+write takes effect returns the value from before the write. A read accepted
+later returns the new value. A counter read returns the value that the counter
+holds in the ``clk_core`` cycle that ends at the edge that accepts the read
+address.
 
 ``CONFIG`` applies per frame: the LLR shift is sampled when a frame's first
 pair is read. A frame whose first pair is transferred at ``sym_*`` after the
 write response of a ``CONFIG`` write uses the new value. A frame whose first
-pair was read before the write was accepted uses the old value. For a frame
-between these, either value may apply; the order is free.
+pair was read in a cycle that ends at or before the edge at which the write
+takes effect uses the old value. For a frame between these, either value may
+apply; the order is free.
 
 Resets
 ------
@@ -222,7 +233,10 @@ The core's minimum length covers the two synchronizer stages, the top's reset
 register, the tile's reset register and one cycle in which every register that
 has a reset sees it. Held together, the resets have the same effect as each
 alone. A pair or beat offered in the first cycle after the logic leaves reset
-is accepted as soon as the ready output rises.
+is accepted as soon as the ready output rises. ``sym_ready`` and
+``chan_ready`` rise 2 ``clk_core`` cycles after the logic behind them leaves
+reset. ``axil_awready``, ``axil_wready`` and ``axil_arready`` rise as the
+register file leaves reset.
 
 Throughput
 ----------

@@ -309,17 +309,18 @@ on using the copy that was loaded, and the update is seen at the next load of
 that block, which happens only when a pair names the block after a pair that
 named another.
 
-The cost of a block change, with the pairs buffered well ahead and two lanes:
+The cost of a block change, with the pairs buffered well ahead, in empty
+slots before the new block:
 
-==================================  ================================
-Slots between block changes         Empty slots before the new block
-==================================  ================================
-4 or more                           0
-3                                   at most 1
-2                                   at most 2
-1                                   at most 3
-First pair after reset              at most 4 (the load starts with it)
-==================================  ================================
+==================================  ======================================  ===============
+Slots between block changes         Two lanes                               One lane
+==================================  ======================================  ===============
+4 or more                           0                                       0
+3                                   at most 1                               0
+2                                   at most 2                               0
+1                                   at most 3                               at most 1
+First pair after reset              at most 4 (the load starts with it)     at most 2
+==================================  ======================================  ===============
 
 Units
 -----
