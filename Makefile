@@ -71,6 +71,45 @@ check-routed-selftest:
 	@$(call routed_case,spare_none,tile.txt,top_spare_none.txt,pending,fail,^FAIL top spare cells: 0 cells in 0 sets)
 	@$(call routed_case,spare_share,tile.txt,top_spare_share.txt,pending,fail,^FAIL top spare cells: 638 cells in 58 sets, 200.0 um2, 1.79%)
 
+# The flat timing verdict must fail each bad case with its line, and pass the good ones. A case replaces some of the
+# six clean reports.
+flat_cases := tests/cases/flat
+flat_selftest_dir := $(CHECKS_DIR)/flat
+
+# one case: $(call flat_case,NAME,REPLACED MODE_CORNER=FILE,PENDING,OUTCOME,LINE)
+flat_case = \
+	reports="$(foreach run,func_slow func_typical func_fast shift_slow shift_typical shift_fast,--report \
+		$(run)=$(or $(patsubst $(run)=%,$(flat_cases)/%,$(filter $(run)=%,$(2))),$(flat_cases)/clean/$(run).txt))"; \
+	$(PYTHON) scripts/check_flat.py --parasitics signoff --pending $(flat_cases)/$(3) $$reports \
+		> $(flat_selftest_dir)/$(1).log 2>&1; status=$$?; \
+	if [ $(if $(filter pass,$(4)),$$status -eq 0,$$status -ne 0) ] && grep -q '$(5)' $(flat_selftest_dir)/$(1).log; then \
+		echo "PASS check-flat-selftest $(1): $$(grep -m1 '$(5)' $(flat_selftest_dir)/$(1).log)"; \
+	else \
+		cat $(flat_selftest_dir)/$(1).log; echo "FAIL check-flat-selftest $(1): exit $$status"; exit 1; \
+	fi
+
+.PHONY: check-flat-selftest
+check-flat-selftest:
+	@rm -rf $(flat_selftest_dir)
+	@mkdir -p $(flat_selftest_dir)
+	@$(call flat_case,clean,,pending,pass,^flat timing: 0 failed)
+	@$(call flat_case,input,func_slow=func_slow_input.txt,pending,fail,^FAIL flat func slow setup from inputs: -3.5 ps)
+	@$(call flat_case,hold,shift_fast=shift_fast_hold.txt,pending,fail,^FAIL flat shift fast stall hold: -0.4 ps)
+	@$(call flat_case,broadcast,func_typical=func_typical_broadcast.txt,pending,fail,^FAIL flat func typical broadcast setup: -12.6 ps)
+	@$(call flat_case,output,func_fast=func_fast_output.txt,pending,fail,^FAIL flat func fast setup to outputs: -1.2 ps)
+	@$(call flat_case,tns,func_typical=func_typical_tns.txt,pending,fail,^FAIL flat func typical setup TNS: -0.1 ps)
+	@$(call flat_case,skew,func_fast=func_fast_skew.txt,pending,fail,^FAIL flat func fast skew of the trees. own arrivals: 121.3 ps)
+	@$(call flat_case,mean,func_slow=func_slow_mean.txt,pending,fail,^FAIL flat func slow top registers. mean arrival: 400.5 ps)
+	@$(call flat_case,spread,func_slow=func_slow_spread.txt shift_slow=shift_slow_spread.txt,pending,fail,^FAIL flat shift slow spread with the derates: 134.1 ps)
+	@$(call flat_case,listed,func_slow=func_slow_spread.txt shift_slow=shift_slow_spread.txt,pending_spread,pass,^OPEN flat shift slow spread with the derates: 134.1 ps)
+	@$(call flat_case,figure,func_slow=func_slow_spread.txt shift_slow=shift_slow_spread.txt,pending_figure,fail,does not give 134.1$$)
+	@$(call flat_case,stale,,pending_spread,fail,^FAIL pending: row flat/\*/slow/derated_spread_ps (line 2) covers no miss)
+	@$(call flat_case,unparsed_pending,,pending_unparsed,fail,^FAIL pending: unparsed line 1 of)
+	@$(call flat_case,parasitics,func_slow=func_slow_flow.txt,pending,fail,^FAIL flat func slow parasitics: flow in)
+	@$(call flat_case,missing,func_typical=func_typical_missing.txt,pending,fail,^FAIL flat func typical setup to outputs: no output_setup_ps in)
+	@$(call flat_case,unparsed,func_typical=func_typical_unparsed.txt,pending,fail,^FAIL flat func typical report: unparsed line 10 of)
+	@$(call flat_case,absent,shift_typical=absent.txt,pending,fail,^FAIL flat shift typical report: cannot read)
+
 # proof that no symbol pair is accepted while the symbol buffer is in reset, with resets of the minimum length
 .PHONY: formal
 formal:
@@ -359,5 +398,5 @@ signoff:
 
 # CI runs the flow of both levels to GDS and holds it to the floorplan, routing, scan and constraint targets.
 CI_FLOW_STEPS = latency fourstate resets formal place-tile final-tile views-tile place-top check-floorplan final-top check-routed \
-	check-routed-selftest scan scan-selftest early-tile early-top
+	check-routed-selftest check-flat-selftest scan scan-selftest early-tile early-top
 CI_EARLY_STEPS =

@@ -293,23 +293,6 @@ close $report
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
-# limits of the clock structure
-# The skew of the requirements holds at every corner. At SS the top's registers must be clocked within 400 ps and
-# the spread with the derates must stay within 120 ps, the aims of the floorplan document (section Clocking).
-set misses {}
-if {$all_high - $all_low > 120.0} {
-  lappend misses [format "skew %.1f ps over 120" [expr {$all_high - $all_low}]]
-}
-if {$corner eq "slow"} {
-  if {[dict get $means top] > 400.0} {
-    lappend misses [format "top registers' mean arrival %.1f ps over 400" [dict get $means top]]
-  }
-  if {$spread > 120.0} {
-    lappend misses "spread with the derates $spread ps over 120"
-  }
-}
-if {[llength $misses]} {
-  puts "FLAT FAIL $mode $corner: [join $misses {, }]"
-  exit 1
-}
+# The figures are judged by scripts/check_flat.py over all six sessions, with the misses that signoff/pending lists.
+# The session itself fails only where it cannot time.
 exit 0
