@@ -248,7 +248,9 @@ $(flat_dir)/%.txt: $(top_results)/6_final.odb $(tile_results)/6_final.odb flow/s
 	TILE_NETLIST=$(CURDIR)/$(tile_results)/6_final.v TILE_SPEF=$(CURDIR)/$(call flat_spef,tile,$$name) \
 	sta -no_init -no_splash -exit -threads $(FLAT_THREADS) flow/scripts/flat_timing.tcl > $(flat_dir)/$*.log 2>&1 \
 		|| { grep -E 'FLAT FAIL|Error' $(flat_dir)/$*.log; tail -5 $(flat_dir)/$*.log; rm -f $@; exit 1; }
-	cat $@
 
+# The sessions write figures; scripts/check_flat.py judges all six against their limits and signoff/pending.
 .PHONY: flat-timing
 flat-timing: $(addprefix $(flat_dir)/,$(addsuffix .txt,$(flat_runs)))
+	$(PYTHON) scripts/check_flat.py --parasitics $(FLAT_PARASITICS) --pending signoff/pending \
+		$(foreach run,$(flat_runs),--report $(run)=$(flat_dir)/$(run).txt)
