@@ -94,8 +94,16 @@ names = ["chan_data[120]"]
 reason = "bit 120 of a channel beat is reserved as 0 and carries nothing (interface specification, Channel updates)"
 
 [[retimed]]
-registers = ["u_llr_form.*"]
-reason = "synthesis names the two-dimensional magnitude register by element, so the RTL check pairs 96 of its registers with none; the equivalence proof of the synthesized netlist against the RTL (make equiv-top) covers the unit"
+registers = ["u_llr_form.magnitude*"]
+reason = "synthesis names the two-dimensional magnitude register of LLR formation (24 entries of 4 bits) by element, so the RTL check pairs its 96 bits with none; the equivalence proof of the synthesized netlist against the RTL (make equiv-top) covers them"
+
+[[retimed]]
+registers = ["u_llr_form.delta_negative*"]
+reason = "the RTL check reads LLR formation's one-bit array delta_negative (24 entries) as a vector whose bit k is entry 23 - k, while synthesis names entry n delta_negative[n], so the check pairs entry n with entry 23 - n and finds their next states different; the equivalence proof of the synthesized netlist against the RTL (make equiv-top) covers them"
+
+[[retimed]]
+registers = ["u_llr_form.round_negative*"]
+reason = "the RTL check reads the one-bit array round_negative (24 entries, the signs beside the magnitudes) in the same reversed order, pairing entry n with entry 23 - n; their next states are the delta_negative registers above, so the check cannot compare them; the equivalence proof of the synthesized netlist against the RTL (make equiv-top) covers them"
 
 [[inserted]]
 hold = { scan_en = 0, "g_tile*/scan_in*" = 0 }
