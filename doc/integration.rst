@@ -462,9 +462,8 @@ tile   0.6%        0.39% (2.7 mV)                      release 1.0
 top    2.4%        ``VDD`` 2.22% (15.6 mV), ``VSS``    release 1.0
                    1.53% (10.7 mV)
 tile   0.6%        0.43% (3.0 mV)                      route-18, whole recording run
-top    2.4%        ``VDD`` 2.22% (15.5 mV), ``VSS``    route-18, the ``ir`` check of the
-                   1.47% (10.3 mV)                     whole recording run, from its logs
-                                                       (the run was stopped later)
+top    2.4%        ``VDD`` 2.22% (15.5 mV), ``VSS``    route-18, whole recording run
+                   1.47% (10.3 mV)                     (``runs/route-18-checks.rst``)
 =====  ==========  ==================================  ==================================
 
 The top's figures are estimates, because the SRAMs' currents rest on their

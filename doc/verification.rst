@@ -258,6 +258,69 @@ The check reads the flow's own figures. Opens inside a routed net, shorts,
 antennas, the reach of each macro to the grid and the ``shift`` mode's timing
 are left to sign-off.
 
+Flat timing
+-----------
+
+``make flat-timing`` times the routed top with the sixteen tiles' netlists and
+parasitics in OpenSTA, one mode and one corner a session, on sign-off's
+extraction (``FLAT_PARASITICS=signoff``, the default) or the flow's
+(``FLAT_PARASITICS=flow``). A session fails where it cannot time: a missing or
+stale parasitics file, a warning while reading one, a loaded net without
+parasitics, a path class with no timed path or a register without a clock
+arrival. Otherwise it writes its figures to ``build/flat/PARASITICS/MODE_CORNER.txt``,
+and ``scripts/check_flat.py`` judges the six reports together against
+``signoff/pending``:
+
+===========================================================  ===============
+Figure, in both modes at SS, TT and FF                       Limit
+===========================================================  ===============
+Setup: worst, between registers, from inputs, to outputs,    not negative
+stall and broadcast paths into the tiles
+Hold: worst, stall and broadcast paths                       not negative
+Setup and hold TNS                                           0
+Skew of the trees' own arrivals over both levels             at most 120 ps
+Top registers' mean clock arrival, SS only                   at most 400 ps
+Spread of the arrivals with the derates, SS only             at most 120 ps
+===========================================================  ===============
+
+Each figure prints ``PASS`` or ``FAIL``, or ``OPEN`` when it misses and
+``signoff/pending`` has a row whose key, ``flat/MODE/CORNER/FIGURE`` with
+``*`` allowed, covers it and whose reason gives the figure as the session
+wrote it to one decimal. A row with another figure does not cover the miss,
+and a ``flat/`` row under which nothing misses fails the check. A missing
+report, figure or file, an unparsed line and a report of the other extraction
+fail it too. The skew is the requirements' figure; the mean arrival and the
+spread are the aims of the floorplan document (section Clocking).
+
+``make check-flat-selftest`` runs the verdict on the reports in
+``tests/cases/flat``, six clean ones and single replacements, and passes only
+if each case ends as expected. It runs in CI.
+
+==================================================  ====================================
+Case                                                Expected outcome
+==================================================  ====================================
+Six clean reports                                   pass
+Input setup -3.5 ps at SS (the trial with one       fails on the input setup
+trunk stage in ``runs/route-18.rst``)
+Stall hold -0.4 ps at FF, shift mode                fails on the stall hold
+Broadcast setup -12.6 ps at TT                      fails on the broadcast setup
+Output setup -1.2 ps at FF                          fails on the output setup
+Setup TNS -0.1 ps at TT                             fails on the TNS
+Skew 121.3 ps at FF                                 fails on the skew
+Top registers' mean arrival 400.5 ps at SS          fails on the mean arrival
+Spread 134.1 ps at SS in both modes, unlisted       fails on the spread
+The same spread under a row that gives 134.1        pass, the spread open
+The same spread under a row that gives 130.0        fails on the spread
+Six clean reports under that row                    fails on the row
+A pending row without a reason                      fails on the unparsed line
+A report of the flow's extraction                   fails on the extraction
+A report without its output setup                   fails on the missing figure
+A report with an unreadable line                    fails on the unparsed line
+No report for one session                           fails on the missing file
+==================================================  ====================================
+
+Every case ended as expected.
+
 Equivalence
 -----------
 

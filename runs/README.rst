@@ -63,6 +63,9 @@ Record                        Decision
 ``route-18.rst``              first build of release 1.2 by the one target
                               ``make signoff``; flat timing on sign-off's extraction
                               fails its spread at SS, so it is not released
+``route-18-checks.rst``       route-18 built again under the stricter flat timing verdict
+                              and RTL check entries: both levels signed off in their
+                              whole recording runs, the spread listed as pending
 ``signoff.csv``               the sign-off record of both levels, written by
                               ``signoff run ... --record`` in the whole runs of
                               the release; not edited by hand. It holds release

@@ -200,7 +200,7 @@ to 374.6 ps, while the tiles' clock pins hang on the same tree of their own
 trunk stages at the registers' root, which set the lead of the tiles, were
 chosen on route-17. ``flow/scripts/cts_repair.tcl`` computes the tile pins'
 aim from the tile's insertion delay but only prints it; nothing in the flow
-balances the tile pins against it. @@TRIAL
+balances the tile pins against it.
 
 Trial with one trunk stage
 --------------------------

@@ -22,22 +22,24 @@ correlation and ECO readiness: the flow times its routed levels on the
 extraction that sign-off makes, so its last report equals sign-off's and the
 top aims at 10 ps of setup like the tile; flat timing reads sign-off's
 extraction; spare cells stand at both levels; and the top's gate copies lose
-their `BUFx24` roots, which takes the power under release 1.0's. In a clean
-clone of that commit, the one target `make signoff` built both levels from
-an empty `build/`, and the tile ended in `SIGNOFF PASS` in its recording and
-release-bar runs. At the top, a run of the checks that hold the record's
-figures passed, and the whole recording run passed 25 checks before it was
-stopped in its DRC deck, whose 358 windows take about five hours on this
-machine. Flat timing on sign-off's extraction then showed the clock spread
-with the derates at 134.1 ps at SS, over the 120 ps allowed, so route-18 is
-not released and the top's tree is to be balanced again (Open items).
+their `BUFx24` roots, which takes the power under release 1.0's. Main
+still builds route-18: its flow has not changed since that commit. Built
+again from an empty `build/` at commit `45ab614`, where flat timing judges
+every setup and hold figure and sign-off's RTL check covers LLR formation
+(`runs/route-18-checks.rst`), both levels end in `SIGNOFF PASS` in their
+whole recording runs (tile 27 checks, top 29), and flat timing on sign-off's
+extraction meets setup and hold in both modes at every corner. Its one miss
+is the clock spread with the derates at SS, 134.1 ps against the 120 ps
+allowed, which stands in `signoff/pending`; route-18 is therefore not
+released, its release-bar run of the top was not made, and the top's tree is
+to be balanced again (Open items).
 
 ## Release 1.2 against release 1.1
 
-Release 1.2's figures come from route-18 (`runs/route-18.rst`): the tile's
-from its whole recording run, the top's slack and power from a sign-off run
-of the checks that hold the record's figures, flat timing from sign-off's
-extraction of the whole runs of the same build.
+Release 1.2's figures come from route-18 (`runs/route-18.rst`), built
+again at commit `45ab614` (`runs/route-18-checks.rst`): both levels' from
+their whole recording runs of that build, flat timing from sign-off's
+extraction in those runs. The two builds gave the same figures.
 
 | Figure | Release 1.1, `ddb2558` | Route-18, `cbe3148` | Aim |
 |---|---|---|---|
@@ -53,11 +55,12 @@ extraction of the whole runs of the same build.
 | SLVT share, whole block | 6.6% | 6.0% | at most 25%: met |
 | Stall / broadcast setup, flat, SS | +63.7 / +70.7 ps (router's parasitics) | +84.0 / +76.6 ps (sign-off's extraction) | met |
 | `make signoff` | steps started by hand | one target, steps side by side in 4 slots; its first run failed for memory, its second was stopped in the top's DRC deck (`runs/route-18.rst`) | one target: made, no clean pass yet |
-| Sign-off | both levels `SIGNOFF PASS`, also under the release bars | tile `SIGNOFF PASS` in its recording and release-bar runs; top not signed off | both pass: **open** |
+| Sign-off | both levels `SIGNOFF PASS`, also under the release bars | both levels `SIGNOFF PASS` in their whole recording runs (tile 27 checks, top 29); the tile also under the release bars; the top's release-bar run not made | both pass under the release bars: **open** |
 
-Route-18 is not a release: flat timing on sign-off's extraction fails its
-spread check at SS, so `make flat-timing` and with it `make signoff` fail on
-it. The tiles' registers now come 34.8 ps before the top's at SS (tile mean
+Route-18 is not a release: flat timing on sign-off's extraction misses
+the spread at SS. The miss stands in `signoff/pending` with its figure, so
+`make flat-timing` passes it as open; every slack figure of flat timing is
+met. The tiles' registers now come 34.8 ps before the top's at SS (tile mean
 339.8 ps, top mean 374.6 ps), against 4.4 ps in release 1.1: the spare cells
 took the tile's insertion delay down by 17.8 ps, and the top's smaller
 register tree took its registers 15.7 ps later, while the tiles' clock pins
@@ -177,8 +180,8 @@ keep-out keeps its published 69.66 x 77.76 um.
 | `model/` | Bit-exact Python reference model and its tests |
 | `tb/`, `tests/` | Top-level testbench, its cases and their generator, latency, four-state, reset, scan-shift and formal checks |
 | `flow/` | Constraints by mode, flow settings and scripts of both levels |
-| `scripts/` | Floorplan and routed checks, supply feed points of the top |
-| `signoff/` | Sign-off configuration of both levels, locked limits, open items (`pending`, empty) |
+| `scripts/` | Floorplan, routed and flat timing checks, power by group, supply feed points of the top |
+| `signoff/` | Sign-off configuration of both levels, locked limits, open items (`pending`) |
 | `runs/` | Run table and run records |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 
@@ -189,7 +192,7 @@ The test command is `make ci`. It runs the sign-off command's source checks
 latency, four-state and reset runs, the formal proof of the symbol port under
 reset, the flow of both levels to GDS (the tile's views come from its routed
 database), the floorplan and routed checks with the routed check's self-test,
-the scan shift through every chain of the routed netlists with its self-test,
+the self-test of the flat timing verdict, the scan shift through every chain of the routed netlists with its self-test,
 the early sign-off checks on the placed DEFs, and the equivalence of both
 levels' netlists with their RTL, and ends with `N passed, N failed`.
 
@@ -212,7 +215,13 @@ run beside the recording run of the same build. `SIGNOFF_CHECKS` (default 4)
 is the count of checks that each sign-off run makes at once. `make
 flat-timing` reads sign-off's extraction from the whole runs of the same
 build; `FLAT_PARASITICS=flow` makes it read the router's instead, into
-`build/flat/flow/`.
+`build/flat/flow/`. Its six sessions (two modes, three corners) write their
+figures, and `scripts/check_flat.py` then judges them: every setup and hold
+figure (overall, between registers, at the ports, stall and broadcast) not
+negative, the skew at most 120 ps, and at SS the top's mean clock arrival at
+most 400 ps and the spread with the derates at most 120 ps. A miss passes only
+under a `flat/MODE/CORNER/FIGURE` row of `signoff/pending` that gives its
+figure (`doc/verification.rst`, section Flat timing).
 `make handoff` collects the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
 and stand-alone constraints of each mode for both levels, with the scan chain
 descriptions, in `build/handoff/` (Integration notes). `make hold-report`
@@ -227,12 +236,15 @@ files.
 
 ## Open items
 
-`signoff/pending` is empty. Release 1.1 is the signed-off release. What the
-first build of release 1.2 (route-18) leaves open, with its figure and cause:
+`signoff/pending` holds one row, the spread below. Release 1.1 is the
+signed-off release. What the first build of release 1.2 (route-18) leaves
+open, with its figure and cause:
 
 * The clock spread across both levels with the derates is 134.1 ps at SS in
   flat timing on sign-off's extraction, over the 120 ps allowed (release 1.1:
-  104.8 ps), so flat timing and `make signoff` fail on route-18. The tiles'
+  104.8 ps); it stands in `signoff/pending` as
+  `flat/*/slow/derated_spread_ps`, under which flat timing passes it as
+  open. The tiles'
   registers come 34.8 ps before the top's at SS (mean 339.8 against
   374.6 ps): the spare cells lowered the tile's insertion delay by 17.8 ps
   and the top's smaller register tree made its registers 15.7 ps later,
@@ -248,10 +260,9 @@ first build of release 1.2 (route-18) leaves open, with its figure and cause:
   from `BUFx12f` and smaller LVT buffers (`runs/clock-tree-1.2.rst`). A
   release 1.2 that balances the tiles' clock pins again must keep it under
   277.0 mW.
-* The top's whole recording run did not end: on this machine its DRC deck
-  judged 94 of its 358 windows in about 80 minutes, four at a time, so a
-  whole top run takes about six hours here. Its release-bar run did not end
-  either. Both are to be made on the next build.
+* The top's release-bar run of route-18 was not made, since route-18 is not
+  to be released. Its whole recording run passed 29 checks in 4,612 s at 10
+  checks at once (`runs/route-18-checks.rst`).
 
 * The router's routed repair still extracts by itself between its rounds, so
   the repair judges each round on the router's parasitics, and only the steps
